@@ -1,0 +1,140 @@
+# ===========================================================================
+# Makefile : synthesis and layout stages of both levels
+# ===========================================================================
+
+THREADS   ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME THREADS
+
+include tools/tools.mk
+
+BUILD := build
+SLICE := mtt_slice
+TOP   := goshen_mtt
+
+SLICE_DIR := $(BUILD)/$(SLICE)
+TOP_DIR   := $(BUILD)/$(TOP)
+
+# The stage's inputs are taken from the file list and the folders below,
+# and every result is remade from committed files alone.
+RTL_LIST_$(SLICE) ?= rtl/$(SLICE).f
+RTL_LIST_$(TOP)   ?= rtl/$(TOP).f
+rtl_sources = $(shell test -f $(1) && sed -e 's,//.*,,' -e 's,\#.*,,' $(1) | \
+                tr ' \t' '\n\n' | grep -v -e '^[-+]' -e '^$$' | \
+                while read f; do if test -f "$$f"; then echo "$$f"; else echo "$(dir $(1))$$f"; fi; done)
+
+FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
+
+# The slice abstract stands for every slice of the top.
+SLICE_VIEWS = $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib $(SLICE_DIR)/$(SLICE)_ff.lib
+ABSTRACT_FROM = 3_place
+
+SYNTH_BOXES_$(TOP)  = $(SLICE)
+SYNTH_LIBS_$(TOP)   = $(SLICE_DIR)/$(SLICE)_ss.lib
+LAYOUT_DEPS_$(TOP)  = $(SLICE_VIEWS)
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+.PHONY: FORCE all place synth-slice floorplan-slice place-slice abstract-slice \
+        picture-slice check-slice synth-top floorplan-top place-top picture-top \
+        test-check-floorplan clean-slice clean-top
+
+all: place abstract-slice
+
+place: place-slice place-top
+
+# ---------------------------------------------------------------------------
+# Input hashes
+# ---------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes, not their dates:
+# the hash file is rewritten only when the sums differ.
+define write_hash
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+$(BUILD)/%/synth.inputs.sha: $$(call rtl_sources,$$(RTL_LIST_$$*)) $$(RTL_LIST_$$*) \
+                             $$(wildcard constraints/$$*.func.sdc) $$(SYNTH_LIBS_$$*) \
+                             flow/lib/kit.tcl $(TOOL_FILES) FORCE
+	$(call write_hash,$(SYNTH) $(SYNTH_BOXES_$*))
+
+$(BUILD)/%/floorplan.inputs.sha: $(BUILD)/%/1_synth.v $(FLOW_LIB) $$(wildcard flow/$$*/*.tcl) \
+                                 $$(wildcard constraints/$$*.*.sdc) $$(LAYOUT_DEPS_$$*) \
+                                 $(TOOL_FILES) FORCE
+	$(call write_hash,$(PNR))
+
+$(BUILD)/%/place.inputs.sha: $(BUILD)/%/2_floorplan.odb $(FLOW_LIB) $$(wildcard flow/$$*/*.tcl) \
+                             $$(wildcard constraints/$$*.*.sdc) $$(LAYOUT_DEPS_$$*) \
+                             $(TOOL_FILES) FORCE
+	$(call write_hash,$(PNR))
+
+$(SLICE_DIR)/abstract.inputs.sha: $(SLICE_DIR)/$(ABSTRACT_FROM).odb $(FLOW_LIB) \
+                                  $(wildcard flow/$(SLICE)/*.tcl) \
+                                  $(wildcard constraints/$(SLICE).*.sdc) $(TOOL_FILES) FORCE
+	$(call write_hash,$(PNR) $(ABSTRACT_FROM))
+
+# One layout stage in a session of its own: stage, settings, log suffix
+define run_stage
+	@start=$$(date +%s); \
+	LEVEL=$(notdir $(@D)) STAGE=$(1) $(2) $(PNR) flow/lib/run.tcl > $(@D)/$(1)$(3).log 2>&1 \
+	  || { tail -20 $(@D)/$(1)$(3).log; exit 1; }; \
+	echo "$(notdir $(@D)) $(1)$(3): $$(( $$(date +%s) - start )) s"
+endef
+
+# ---------------------------------------------------------------------------
+# Stages, both levels
+# ---------------------------------------------------------------------------
+$(BUILD)/%/1_synth.v: $(BUILD)/%/synth.inputs.sha
+	@start=$$(date +%s); \
+	LEVEL=$* OUT_DIR=$(@D) RTL_LIST=$(RTL_LIST_$*) SDC=constraints/$*.func.sdc \
+	BLACKBOXES="$(SYNTH_BOXES_$*)" BOX_LIBS="$(SYNTH_LIBS_$*)" \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+	echo "$* synth: $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.inputs.sha
+	$(call run_stage,floorplan)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/place.inputs.sha
+	$(call run_stage,place)
+
+# ---------------------------------------------------------------------------
+# Slice abstract
+# ---------------------------------------------------------------------------
+# Each view is written in a session of its own, with one corner loaded.
+$(SLICE_VIEWS) &: $(SLICE_DIR)/abstract.inputs.sha
+	$(call run_stage,abstract,VIEW=lef FROM_STAGE=$(ABSTRACT_FROM),_lef)
+	$(call run_stage,abstract,VIEW=ss FROM_STAGE=$(ABSTRACT_FROM),_ss)
+	$(call run_stage,abstract,VIEW=ff FROM_STAGE=$(ABSTRACT_FROM),_ff)
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+# Drawn by OpenROAD from the DEF, since the router draws none.
+$(BUILD)/%/place.png: $(BUILD)/%/3_place.odb flow/lib/picture.tcl
+	LEVEL=$* DEF=$(@D)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -20 $(@D)/picture.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Named targets
+# ---------------------------------------------------------------------------
+synth-slice:     $(SLICE_DIR)/1_synth.v
+floorplan-slice: $(SLICE_DIR)/2_floorplan.odb
+place-slice:     $(SLICE_DIR)/3_place.odb
+abstract-slice:  $(SLICE_VIEWS)
+picture-slice:   $(SLICE_DIR)/place.png
+
+synth-top:       $(TOP_DIR)/1_synth.v
+floorplan-top:   $(TOP_DIR)/2_floorplan.odb
+place-top:       $(TOP_DIR)/3_place.odb
+picture-top:     $(TOP_DIR)/place.png
+
+clean-slice:
+	rm -rf $(SLICE_DIR)
+
+clean-top:
+	rm -rf $(TOP_DIR)
+
+FORCE:

@@ -1,0 +1,40 @@
+# ===========================================================================
+# abstract.tcl : block LEF and one timing view a session
+# ===========================================================================
+
+set view $::env(VIEW)
+set from $::env(FROM_STAGE)
+
+# ---------------------------------------------------------------------------
+# Layout view
+# ---------------------------------------------------------------------------
+if {$view eq "lef"} {
+  read_db $build_dir/$from.odb
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  return
+}
+
+# ---------------------------------------------------------------------------
+# Timing view
+# ---------------------------------------------------------------------------
+# The view is written without the driving cells of the inputs, which would
+# otherwise count into every arc, the clock's too.
+read_db $build_dir/$from.odb
+read_timing_views $view
+set sdc_in [dict get $sdc_files func]
+set sdc_out $build_dir/abstract_$view.sdc
+set handle [open $sdc_in]
+set text [read $handle]
+close $handle
+set handle [open $sdc_out w]
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    puts $handle $line
+  }
+}
+close $handle
+read_sdc $sdc_out
+
+set_wire_parasitics
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$view $build_dir/${design}_$view.lib
