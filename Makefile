@@ -23,7 +23,7 @@ rtl_sources = $(shell test -f $(1) && sed -e 's,//.*,,' -e 's,\#.*,,' $(1) | \
                 tr ' \t' '\n\n' | grep -v -e '^[-+]' -e '^$$' | \
                 while read f; do if test -f "$$f"; then echo "$$f"; else echo "$(dir $(1))$$f"; fi; done)
 
-FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB = $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 # The slice abstract stands for every slice of the top.
 SLICE_VIEWS = $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib $(SLICE_DIR)/$(SLICE)_ff.lib
@@ -116,6 +116,24 @@ $(BUILD)/%/place.png: $(BUILD)/%/3_place.odb flow/lib/picture.tcl
 	LEVEL=$* DEF=$(@D)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -20 $(@D)/picture.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Floorplan check
+# ---------------------------------------------------------------------------
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(SLICE_DIR)/2_floorplan.def \
+                  --setup flow/$(SLICE)/setup.tcl
+
+check-slice: $(SLICE_DIR)/3_place.odb
+	$(CHECK_FLOORPLAN) --placed $(SLICE_DIR)/3_place.def
+
+# The check must fail on a slice with a pin moved to the north edge.
+test-check-floorplan: $(SLICE_DIR)/3_place.odb
+	@mkdir -p $(SLICE_DIR)/cases
+	python3 tests/cases/pin_north.py $(SLICE_DIR)/3_place.def $(SLICE_DIR)/cases/pin_north.def
+	@if $(CHECK_FLOORPLAN) --placed $(SLICE_DIR)/cases/pin_north.def > $(SLICE_DIR)/cases/pin_north.log; then \
+	  echo "check passed a pin on the north edge"; exit 1; fi
+	@grep '^FAIL pins on south edge' $(SLICE_DIR)/cases/pin_north.log
+	@echo "check failed on the moved pin, as it must"
 
 # ---------------------------------------------------------------------------
 # Named targets

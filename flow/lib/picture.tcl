@@ -12,9 +12,7 @@ if {[info exists ::env(EXTRA_LEFS)]} {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M3 M4 M5} {
-  gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.1 $::env(IMAGE)
+# Supply wires hidden, so that the cells show
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE)

@@ -1,0 +1,212 @@
+# ===========================================================================
+# floorplan.tcl : slice outline, macro columns, taps, grid and pins
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Macros by master and name
+# ---------------------------------------------------------------------------
+# Columns west to east, each listed north to south, with its orientation.
+# The west column and the west middle column are mirrored so that their
+# pins face east; the two middle columns face each other across the
+# compare and select channel.
+set columns [list \
+  MY [list [find_macro fakeram_256x64 *u_l1_0*] [find_macro fakeram_256x64 *u_l1_1*] \
+           [find_macro fakeram_256x128 *u_region*]] \
+  MY [list [find_macro fakeram_256x128 *u_run0*] [find_macro fakeram_256x128 *u_run1*]] \
+  R0 [list [find_macro fakeram_256x128 *u_run2*] [find_macro fakeram_256x128 *u_run3*]] \
+  R0 [list [find_macro fakeram7_64x256 *u_valid0*] [find_macro fakeram7_64x256 *u_valid1*]]]
+if {[llength [find_instances fakeram*]] != 9} {
+  error "expected nine macros, found [llength [find_instances fakeram*]]"
+}
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# The core holds the cells (flops counted as their scan twins) and the
+# macros at the planned utilization. Its height is the tallest column plus
+# the pin band, rounded up to the grid on which rows and M4 tracks meet
+# (2.16 um), and its width follows from the area on the placement and M5
+# track grid (0.432 um). With some 5,000 um2 of cells and 11,539 um2 of
+# macros that gives about 129 x 194 um.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQN(x[0-9])_ASAP7_75t_(R|L|SL)$} [$master getName] -> size vt]} {
+    set master [[ord::get_db] findMaster SDFH${size}_ASAP7_75t_$vt]
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+set column_height 0.0
+set macro_width 0.0
+foreach {orient macros} $columns {
+  set height 0.0
+  set width 0.0
+  foreach inst $macros {
+    set height [expr {$height + [um [[$inst getMaster] getHeight]]}]
+    set width [expr {max($width, [um [[$inst getMaster] getWidth]])}]
+  }
+  set column_height [expr {max($column_height, $height)}]
+  set macro_width [expr {$macro_width + $width}]
+}
+set core_height [expr {ceil(($column_height + $pin_band) / $row_grid) * $row_grid}]
+set core_width [expr {round($core_area / $core_height / $column_grid) * $column_grid}]
+
+# Channels narrower than the least width grow the pin band instead.
+set least_width [expr {ceil(($macro_width + 3 * $min_channel) / $column_grid) * $column_grid}]
+if {$core_width < $least_width} {
+  set core_width $least_width
+  set core_height [expr {max($core_height, round($core_area / $core_width / $row_grid) * $row_grid)}]
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+# A margin below the core keeps the M5 straps clear of the pins, and a
+# thin one elsewhere keeps the rails' ends and the cells' implants inside
+# the outline.
+set core_left   $edge_margin_x
+set core_bottom $pin_margin
+set core_right  [expr {$core_left + $core_width}]
+set core_top    [expr {$core_bottom + $core_height}]
+set die_width   [expr {$core_right + $edge_margin_x}]
+set die_height  [expr {$core_top + $edge_margin_y}]
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ---------------------------------------------------------------------------
+# Macro columns
+# ---------------------------------------------------------------------------
+# Columns stand on the north edge. The west and east columns are flush
+# with the core's sides, and the three channels share the rest, the two
+# that face macro pins on both sides or many pins getting more.
+set shares {0.8 1.1 1.1}
+set spare [expr {$core_width - $macro_width}]
+set x $core_left
+set index 0
+foreach {orient macros} $columns {
+  set width [um [[[lindex $macros 0] getMaster] getWidth]]
+  if {$index == 3} {
+    set x [expr {floor(($core_right - $width) / $column_grid) * $column_grid}]
+  }
+  set top $core_top
+  foreach inst $macros {
+    set height [um [[$inst getMaster] getHeight]]
+    set y [expr {$top - $height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus LOCKED
+    set top $y
+  }
+  if {$index < 3} {
+    set channel [expr {$spare * [lindex $shares $index] / 3.0}]
+    set x [expr {ceil(($x + $width + $channel) / $column_grid) * $column_grid}]
+  }
+  incr index
+}
+foreach inst [find_instances fakeram*] {
+  set box [$inst getBBox]
+  puts [format "floorplan: %-40s %-3s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# ---------------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------------
+scan_swap scan_en
+
+# ---------------------------------------------------------------------------
+# Rows and taps
+# ---------------------------------------------------------------------------
+# Rows keep a halo round each macro. tapcell drops row pieces too short
+# to hold a tap.
+tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# M1 and M2 rails under the rows, M5 straps over the whole core and the
+# macros, joined to the macros' M4 supply pins. The straps are the slice's
+# supply pins, on which the top drops its via stacks.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $strap_pitch \
+  -offset [expr {$strap_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+define_pdn_grid -name macros -macro -cells {fakeram.*} -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+pdngen
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+# All pins lie on the south edge, the one that faces the spine: requests
+# on the west half, bursts on the east half, the update group west of the
+# clock, which sits at the centre, and the remaining ports east of it.
+proc bus_ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set bits {}
+    foreach bterm [[block] getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name]} {
+        regexp {\[([0-9]+)\]$} $name -> index
+        if {![info exists index]} { set index 0 }
+        lappend bits [list $index $name]
+        unset index
+      }
+    }
+    foreach bit [lsort -integer -index 0 $bits] { lappend names [lindex $bit 1] }
+  }
+  return $names
+}
+
+# Spread the ports over [from, to] on the pin layer's tracks.
+proc place_pin_row {ports from to} {
+  set count [llength $ports]
+  set track 0.048
+  set offset 0.012
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
+  if {$count > 1 && $step < 2 * $track} {
+    error "pins from $from to $to: $count ports closer than two tracks"
+  }
+  set index 0
+  foreach port $ports {
+    set x [expr {round(($from + $index * $step - $offset) / $track) * $track + $offset}]
+    place_pin -pin_name $port -layer $::pin_layer -location [list $x 0] -force_to_die_boundary
+    incr index
+  }
+}
+
+set request [bus_ports {req_valid req_ready req_src* req_data*}]
+set update  [bus_ports {upd_valid upd_ready upd_data*}]
+set other   [bus_ports {rst_n tables_ready evt_* scan_en scan_in* scan_out*}]
+set burst   [bus_ports {bst_valid bst_ready bst_dst* bst_data*}]
+
+set centre [expr {$die_width / 2}]
+set gap 1.0
+set edge 2.0
+set update_from [expr {$centre - $gap - ([llength $update] - 1) * $pin_pitch}]
+set other_to [expr {$centre + $gap + ([llength $other] - 1) * $pin_pitch}]
+place_pin_row $request $edge [expr {$update_from - $gap}]
+place_pin_row $update $update_from [expr {$centre - $gap}]
+place_pin_row clk $centre $centre
+place_pin_row $other [expr {$centre + $gap}] $other_to
+place_pin_row $burst [expr {$other_to + $gap}] [expr {$die_width - $edge}]

@@ -1,0 +1,35 @@
+# ===========================================================================
+# setup.tcl : slice settings by stage of the flow
+# ===========================================================================
+
+set design mtt_slice
+set sdc_files {
+  func  constraints/mtt_slice.func.sdc
+  shift constraints/mtt_slice.shift.sdc
+}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+set utilization     0.66
+set pin_band        25.0
+set min_channel     12.0
+set row_grid        2.16
+set column_grid     0.432
+set pin_margin      2.16
+set edge_margin_x   0.432
+set edge_margin_y   0.27
+set tap_distance    25
+set macro_halo      1.08
+set pin_layer       M5
+set pin_pitch       0.192
+set strap_width     0.216
+set strap_pitch     10.8
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set signal_layers   M2-M5
+set place_density   0.60
+set setup_margin    0
+set scan_chains     8
