@@ -58,6 +58,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
+# Logic is optimised flat, and each cell then takes the path of its module,
+# by which the layout groups cells into regions.
+set_keep_hierarchy -all -across
 set options [list -top $level]
 foreach dir $includes { lappend options -include $dir }
 foreach box $boxes { lappend options -blackbox $box }
@@ -67,7 +70,7 @@ read_sdc -read_dir /opt/signoff $sdc
 synthesize -effort high
 
 # Results
-write_netlist $out_dir/1_synth.v
+write_netlist -flat -paths $out_dir/1_synth.v
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_estimate -path_count 4 > $out_dir/synth_estimate.txt
