@@ -79,3 +79,10 @@ proc stage_is_placed {} {
   }
   return 1
 }
+
+# Congestion by a global route that is not kept
+proc report_congestion {stage} {
+  set file $::build_dir/$stage.congestion.rpt
+  set_routing_layers -signal $::signal_layers
+  tee -file $file [list global_route -allow_congestion -congestion_report_file $::build_dir/$stage.congestion.drc]
+}

@@ -15,11 +15,13 @@ set design       $level
 set extra_lefs   {}
 set extra_libs   {}
 set scan_chains  0
+set channel_buffers 0
 
 source flow/lib/kit.tcl
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
+source flow/lib/channels.tcl
 source flow/$level/setup.tcl
 if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
   source $::env(PNR_HOOK)
@@ -42,6 +44,7 @@ switch $stage {
     source flow/$level/eco.tcl
     save_stage 3_place
     report_stage 3_place
+    report_congestion 3_place
   }
   abstract {
     source flow/lib/abstract.tcl

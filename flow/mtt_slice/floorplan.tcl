@@ -92,6 +92,7 @@ set shares {0.8 1.1 1.1}
 set spare [expr {$core_width - $macro_width}]
 set x $core_left
 set index 0
+set column_boxes {}
 foreach {orient macros} $columns {
   set width [um [[[lindex $macros 0] getMaster] getWidth]]
   if {$index == 3} {
@@ -105,6 +106,7 @@ foreach {orient macros} $columns {
     $inst setPlacementStatus LOCKED
     set top $y
   }
+  lappend column_boxes [list $x $top [expr {$x + $width}] $core_top]
   if {$index < 3} {
     set channel [expr {$spare * [lindex $shares $index] / 3.0}]
     set x [expr {ceil(($x + $width + $channel) / $column_grid) * $column_grid}]
@@ -121,6 +123,54 @@ foreach inst [find_instances fakeram*] {
 # Scan flops
 # ---------------------------------------------------------------------------
 scan_swap scan_en
+
+# ---------------------------------------------------------------------------
+# Placement regions
+# ---------------------------------------------------------------------------
+# No horizontal wire can cross a macro column, so a net between two
+# channels runs down one, through the pin band and up the other. Each stage
+# that reads a column's macros is therefore held to the channel that faces
+# their pins, from the pin band up, while the global placement runs; the
+# regions are closed to other cells and go before repair.
+proc channel_region {name boxes patterns} {
+  if {![llength $patterns]} return
+  set block [block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "floorplan: region $name holds $members cells"
+}
+
+lassign [lindex $column_boxes 0] -> west_bottom west_right
+lassign [lindex $column_boxes 1] middle_west_left -> middle_west_right
+lassign [lindex $column_boxes 2] middle_east_left -> middle_east_right
+lassign [lindex $column_boxes 3] east_left
+set low [expr {$west_bottom - $macro_halo}]
+set high $core_top
+channel_region west_channel \
+  [list [list [expr {$west_right + $macro_halo}] $low [expr {$middle_west_left - $macro_halo}] $high]] \
+  $west_channel_cells
+channel_region middle_channel \
+  [list [list [expr {$middle_west_right + $macro_halo}] $low [expr {$middle_east_left - $macro_halo}] $high]] \
+  $middle_channel_cells
+channel_region east_channel \
+  [list [list [expr {$middle_east_right + $macro_halo}] $low [expr {$east_left - $macro_halo}] $high]] \
+  $east_channel_cells
 
 # ---------------------------------------------------------------------------
 # Rows and taps

@@ -26,6 +26,11 @@ set pin_pitch       0.192
 set strap_width     0.216
 set strap_pitch     10.8
 
+# Stages held to the channel that faces their macros' pins
+set west_channel_cells   {u_region_stage.* u_level1_stage.*}
+set middle_channel_cells {u_run_stage.*}
+set east_channel_cells   {u_address_stage.* u_validity_stage.*}
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
@@ -33,3 +38,5 @@ set signal_layers   M2-M5
 set place_density   0.60
 set setup_margin    0
 set scan_chains     8
+set channel_buffers 1
+set channel_buffer  BUFx4_ASAP7_75t_R
