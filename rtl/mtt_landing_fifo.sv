@@ -63,12 +63,15 @@ module mtt_landing_fifo #(
   // Head
   // Valid and tag are read through their own pointer, so the wide data
   // select does not load the arbitration path.
-  assign head_valid = entry_valid[read_index];
-  assign head_tag   = entry_tag[read_index];
-
   always_comb begin
-    head_data = '0;
+    head_valid = 1'b0;
+    head_tag   = '0;
+    head_data  = '0;
     for (int i = 0; i < DEPTH; i++) begin
+      if (read_index == INDEX_W'(i)) begin
+        head_valid = entry_valid[i];
+        head_tag   = entry_tag[i];
+      end
       head_data = head_data | (entry_data[i] & {WIDTH{read_select[i]}});
     end
   end
