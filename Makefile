@@ -60,18 +60,19 @@ $(BUILD)/%/synth.inputs.sha: $$(call rtl_sources,$$(RTL_LIST_$$*)) $$(RTL_LIST_$
                              flow/lib/kit.tcl $(TOOL_FILES) FORCE
 	$(call write_hash,$(SYNTH) $(SYNTH_BOXES_$*))
 
-$(BUILD)/%/floorplan.inputs.sha: $(BUILD)/%/1_synth.v $(FLOW_LIB) $$(wildcard flow/$$*/*.tcl) \
+$(BUILD)/%/floorplan.inputs.sha: $(BUILD)/%/1_synth.v $(FLOW_LIB) \
+                                 $$(wildcard flow/$$*/setup.tcl flow/$$*/floorplan.tcl) \
                                  $$(wildcard constraints/$$*.*.sdc) $$(LAYOUT_DEPS_$$*) \
                                  $(TOOL_FILES) FORCE
 	$(call write_hash,$(PNR))
 
-$(BUILD)/%/place.inputs.sha: $(BUILD)/%/2_floorplan.odb $(FLOW_LIB) $$(wildcard flow/$$*/*.tcl) \
+$(BUILD)/%/place.inputs.sha: $(BUILD)/%/2_floorplan.odb $(FLOW_LIB) \
+                             $$(wildcard flow/$$*/setup.tcl flow/$$*/clock.tcl flow/$$*/eco.tcl) \
                              $$(wildcard constraints/$$*.*.sdc) $$(LAYOUT_DEPS_$$*) \
                              $(TOOL_FILES) FORCE
 	$(call write_hash,$(PNR))
 
-$(SLICE_DIR)/abstract.inputs.sha: $(SLICE_DIR)/$(ABSTRACT_FROM).odb $(FLOW_LIB) \
-                                  $(wildcard flow/$(SLICE)/*.tcl) \
+$(SLICE_DIR)/abstract.inputs.sha: $(SLICE_DIR)/$(ABSTRACT_FROM).odb $(FLOW_LIB) flow/$(SLICE)/setup.tcl \
                                   $(wildcard constraints/$(SLICE).*.sdc) $(TOOL_FILES) FORCE
 	$(call write_hash,$(PNR) $(ABSTRACT_FROM))
 

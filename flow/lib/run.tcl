@@ -10,11 +10,14 @@ if {[info exists ::env(BUILD_DIR)]} {
 }
 file mkdir $build_dir
 
-# Defaults that a level's setup may change
-set design       $level
-set extra_lefs   {}
-set extra_libs   {}
-set scan_chains  0
+# Defaults that a level's setup may change. A setup also gives sdc_files
+# (a dict of mode and file), signal_layers, place_density and setup_margin;
+# extra_lefs and extra_libs (a dict of corner and files) name the views of
+# hardened blocks.
+set design          $level
+set extra_lefs      {}
+set extra_libs      {}
+set scan_chains     0
 set channel_buffers 0
 
 source flow/lib/kit.tcl

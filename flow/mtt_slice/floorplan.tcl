@@ -59,8 +59,13 @@ foreach {orient macros} $columns {
 set core_height [expr {ceil(($column_height + $pin_band) / $row_grid) * $row_grid}]
 set core_width [expr {round($core_area / $core_height / $column_grid) * $column_grid}]
 
-# Channels narrower than the least width grow the pin band instead.
-set least_width [expr {ceil(($macro_width + 3 * $min_channel) / $column_grid) * $column_grid}]
+# The channels share the width left by the macros, the two that face
+# macro pins on both sides or many pins getting more. Where the narrowest
+# would come under the least width, the core grows taller instead.
+set shares {0.8 1.1 1.1}
+set share_sum [tcl::mathop::+ {*}$shares]
+set least_spare [expr {$min_channel * $share_sum / [tcl::mathfunc::min {*}$shares]}]
+set least_width [expr {ceil(($macro_width + $least_spare) / $column_grid) * $column_grid}]
 if {$core_width < $least_width} {
   set core_width $least_width
   set core_height [expr {max($core_height, round($core_area / $core_width / $row_grid) * $row_grid)}]
@@ -86,9 +91,7 @@ source $kit_dir/openRoad/make_tracks.tcl
 # Macro columns
 # ---------------------------------------------------------------------------
 # Columns stand on the north edge. The west and east columns are flush
-# with the core's sides, and the three channels share the rest, the two
-# that face macro pins on both sides or many pins getting more.
-set shares {0.8 1.1 1.1}
+# with the core's sides, and the three channels share the rest.
 set spare [expr {$core_width - $macro_width}]
 set x $core_left
 set index 0
@@ -108,7 +111,7 @@ foreach {orient macros} $columns {
   }
   lappend column_boxes [list $x $top [expr {$x + $width}] $core_top]
   if {$index < 3} {
-    set channel [expr {$spare * [lindex $shares $index] / 3.0}]
+    set channel [expr {$spare * [lindex $shares $index] / $share_sum}]
     set x [expr {ceil(($x + $width + $channel) / $column_grid) * $column_grid}]
   }
   incr index

@@ -13,7 +13,7 @@ set sdc_files {
 # ---------------------------------------------------------------------------
 set utilization     0.66
 set pin_band        25.0
-set min_channel     12.0
+set min_channel     8.0
 set row_grid        2.16
 set column_grid     0.432
 set pin_margin      2.16
