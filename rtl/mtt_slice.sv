@@ -124,6 +124,7 @@ module mtt_slice
   logic                writeback_last;
   logic [CONTEXTS-1:0] writeback_select;
   progress_t           writeback_progress;
+  logic                ending_v;
   logic                region_enable;
   logic                region_write;
   logic [7:0]          region_address;
@@ -132,7 +133,6 @@ module mtt_slice
   logic                valid_r;
   pass_t               pass_r;
   logic [23:0]         key_tag_r;
-  logic [32:0]         end_r;
 
   mtt_slice_issue u_issue (
     .clk                 (clk),
@@ -155,6 +155,7 @@ module mtt_slice
     .writeback_valid     (writeback_valid),
     .writeback_last      (writeback_last),
     .writeback_select    (writeback_select),
+    .ending_v            (ending_v),
     .clear_active        (clear_active),
     .clear_address       (clear_address),
     .region_update       (region_update),
@@ -166,8 +167,7 @@ module mtt_slice
     .region_write_data   (region_write_data),
     .valid_r             (valid_r),
     .pass_r              (pass_r),
-    .key_tag_r           (key_tag_r),
-    .end_r               (end_r)
+    .key_tag_r           (key_tag_r)
   );
 
   mtt_slice_context u_context (
@@ -208,7 +208,6 @@ module mtt_slice
     .valid_r             (valid_r),
     .pass_r              (pass_r),
     .key_tag_r           (key_tag_r),
-    .end_r               (end_r),
     .region_word         (region_word),
     .clear_active        (clear_active),
     .clear_address       (clear_address),
@@ -409,8 +408,8 @@ module mtt_slice
   logic        valid_s;
   pass_t       pass_s;
   logic [47:0] host_s;
-  logic [21:0] run_left_s;
-  logic [12:0] page_left_s;
+  logic [9:0]  length_s;
+  logic        fits_s;
   logic        check_s;
   logic        parity_bad_s;
   logic        page_valid_s;
@@ -427,11 +426,12 @@ module mtt_slice
     .bank_v        (bank_v),
     .check_v       (check_v),
     .validity_word (validity_word),
+    .ending_v      (ending_v),
     .valid_s       (valid_s),
     .pass_s        (pass_s),
     .host_s        (host_s),
-    .run_left_s    (run_left_s),
-    .page_left_s   (page_left_s),
+    .length_s      (length_s),
+    .fits_s        (fits_s),
     .check_s       (check_s),
     .parity_bad_s  (parity_bad_s),
     .page_valid_s  (page_valid_s)
@@ -448,8 +448,8 @@ module mtt_slice
     .valid_s            (valid_s),
     .pass_s             (pass_s),
     .host_s             (host_s),
-    .run_left_s         (run_left_s),
-    .page_left_s        (page_left_s),
+    .length_s           (length_s),
+    .fits_s             (fits_s),
     .check_s            (check_s),
     .parity_bad_s       (parity_bad_s),
     .page_valid_s       (page_valid_s),

@@ -65,9 +65,12 @@ module mtt_slice_address
   assign page_offset = 22'(base_a[11:0]) + 22'(delta_a);
   assign page        = page_offset[21:12];
 
-  // Bit of the page: column page mod 255 of row bitmap row + page div 255
+  // Bit of the page: column page mod 255 of row bitmap row + page div 255.
+  // The three candidate rows are summed while the page is found.
   logic [1:0] wraps;
   logic [7:0] column;
+  logic [6:0] row_once;
+  logic [6:0] row_twice;
   logic [6:0] row;
   logic       check;
 
@@ -81,9 +84,18 @@ module mtt_slice_address
     end
   end
 
-  assign column = page[7:0] + 8'(wraps);
-  assign row    = bitmap_row_a + 7'(wraps);
-  assign check  = (checked.status == STATUS_OK) & ~all_valid_a;
+  assign row_once  = bitmap_row_a + 7'd1;
+  assign row_twice = bitmap_row_a + 7'd2;
+  assign column    = page[7:0] + 8'(wraps);
+  assign check     = (checked.status == STATUS_OK) & ~all_valid_a;
+
+  always_comb begin
+    case (wraps)
+      2'd1:    row = row_once;
+      2'd2:    row = row_twice;
+      default: row = bitmap_row_a;
+    endcase
+  end
 
   // Validity table port
   always_comb begin

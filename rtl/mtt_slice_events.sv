@@ -55,36 +55,58 @@ module mtt_slice_events
   assign ahead = WAIT_BITS'(queue_count) + WAIT_BITS'(valid_v) + WAIT_BITS'(valid_s) - WAIT_BITS'(send);
   assign pulse = (current_count != '0) & (current_wait == '0);
 
+  // Both groups count down the bursts sent
+  logic [WAIT_BITS-1:0] current_wait_sent;
+  logic [WAIT_BITS-1:0] next_wait_sent;
+
+  assign current_wait_sent = current_wait - WAIT_BITS'(send & (current_wait != '0));
+  assign next_wait_sent    = next_wait - WAIT_BITS'(send & (next_wait != '0));
+
+  // The next group moves up once the current one has been reported
+  logic                  current_done;
+  logic                  next_empty;
+  logic                  promote;
+  logic [COUNT_BITS-1:0] kept_count;
+  logic [WAIT_BITS-1:0]  kept_wait;
+
+  assign current_done = (current_count == '0) | ((current_count == COUNT_BITS'(1)) & pulse);
+  assign next_empty   = next_count == '0;
+  assign promote      = current_done & ~next_empty;
+  assign kept_count   = promote ? next_count : current_count - COUNT_BITS'(pulse);
+  assign kept_wait    = promote ? next_wait_sent : current_wait_sent;
+
+  // An arrival opens the current group, joins it when it waits for the
+  // same bursts, or else joins the next group
+  logic open_current;
+  logic join_current;
+  logic join_next;
+
+  assign open_current = update_done & current_done & next_empty;
+  assign join_current = update_done & ~open_current & (promote | next_empty) & (ahead == kept_wait);
+  assign join_next    = update_done & ~open_current & ~join_current;
+
   logic [COUNT_BITS-1:0] current_count_next;
   logic [WAIT_BITS-1:0]  current_wait_next;
   logic [COUNT_BITS-1:0] next_count_next;
   logic [WAIT_BITS-1:0]  next_wait_next;
 
   always_comb begin
-    current_count_next = current_count - COUNT_BITS'(pulse);
-    current_wait_next  = current_wait - WAIT_BITS'(send & (current_wait != '0));
-    next_count_next    = next_count;
-    next_wait_next     = next_wait - WAIT_BITS'(send & (next_wait != '0));
-
-    // Promotion of the next group
-    if ((current_count_next == '0) & (next_count_next != '0)) begin
-      current_count_next = next_count_next;
-      current_wait_next  = next_wait_next;
-      next_count_next    = '0;
-      next_wait_next     = '0;
+    current_count_next = kept_count;
+    current_wait_next  = kept_wait;
+    if (open_current) begin
+      current_count_next = COUNT_BITS'(1);
+      current_wait_next  = ahead;
+    end else if (join_current) begin
+      current_count_next = kept_count + 1'b1;
     end
+  end
 
-    // Arrival
-    if (update_done) begin
-      if (current_count_next == '0) begin
-        current_count_next = COUNT_BITS'(1);
-        current_wait_next  = ahead;
-      end else if ((next_count_next == '0) & (ahead == current_wait_next)) begin
-        current_count_next = current_count_next + 1'b1;
-      end else begin
-        next_count_next = next_count_next + 1'b1;
-        next_wait_next  = ahead;
-      end
+  always_comb begin
+    next_count_next = promote ? '0 : next_count;
+    next_wait_next  = promote ? '0 : next_wait_sent;
+    if (join_next) begin
+      next_count_next = next_count_next + 1'b1;
+      next_wait_next  = ahead;
     end
   end
 

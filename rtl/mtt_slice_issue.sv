@@ -34,6 +34,7 @@ module mtt_slice_issue
   input  logic                writeback_valid,
   input  logic                writeback_last,
   input  logic [CONTEXTS-1:0] writeback_select,
+  input  logic                ending_v,
 
   // Region table port
   input  logic                clear_active,
@@ -49,11 +50,10 @@ module mtt_slice_issue
   // Stage R
   output logic                valid_r,
   output pass_t               pass_r,
-  output logic [23:0]         key_tag_r,
-  output logic [32:0]         end_r
+  output logic [23:0]         key_tag_r
 );
 
-  localparam int COUNT_BITS = $clog2(CONTEXTS + 1);
+  localparam int COUNT_BITS = $clog2(CONTEXTS + 2);
 
   // Bits below each position, as a log-depth prefix OR
   function automatic logic [CONTEXTS-1:0] lower_any(input logic [CONTEXTS-1:0] bits);
@@ -160,8 +160,9 @@ module mtt_slice_issue
   assign free_next = (free & ~alloc_write) | freed;
   assign busy_next = busy + COUNT_BITS'(new_valid) - COUNT_BITS'(writeback_valid & writeback_last);
 
-  // A ready raised now can be followed by a request next cycle, so
-  // one context beyond the one being allocated must stay free.
+  // A ready raised now can be followed by a request next cycle, so one
+  // context beyond the one being allocated must stay free. The context
+  // that the pass in V frees next cycle counts as free already.
   always_ff @(posedge clk) begin
     if (reset) begin
       free        <= '1;
@@ -178,7 +179,7 @@ module mtt_slice_issue
         round_robin <= lower_any(grant);
       end
       busy      <= busy_next;
-      req_ready <= tables_ready & ((busy_next + COUNT_BITS'(req_ready)) < COUNT_BITS'(CONTEXTS));
+      req_ready <= tables_ready & (busy_next + COUNT_BITS'(req_ready) < COUNT_BITS'(CONTEXTS) + COUNT_BITS'(ending_v));
     end
   end
 
@@ -225,7 +226,6 @@ module mtt_slice_issue
     pass_r.status     <= request.format ? STATUS_FORMAT : STATUS_OK;
     pass_r.progress   <= progress;
     key_tag_r         <= request.key[31:8];
-    end_r             <= {1'b0, progress.offset} + 33'(progress.remaining);
   end
 
 endmodule

@@ -6,7 +6,6 @@ package mtt_slice_pkg;
 
   // Sizes
   localparam int CONTEXT_BITS     = (mtt_pkg::CONTEXTS > 1) ? $clog2(mtt_pkg::CONTEXTS) : 1;
-  localparam int QUEUE_BITS       = $clog2(mtt_pkg::OUT_QUEUE);
   localparam int QUEUE_COUNT_BITS = $clog2(mtt_pkg::OUT_QUEUE + 1);
   localparam int CREDIT_BITS      = $clog2(mtt_pkg::BST_CREDITS + 1);
   localparam int BURST_BITS       = 95;

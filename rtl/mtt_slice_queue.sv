@@ -40,21 +40,23 @@ module mtt_slice_queue
     end
   end
 
-  // Send while a credit is held, the queue head first, else the new burst
+  // Send while a credit is held, the queue head first, else the new
+  // burst. Both conditions are kept in flops to shorten the fan-out
+  // path of send.
+  logic                   holding_credit;
+  logic                   queue_filled;
   logic [CREDIT_BITS-1:0] credits;
-  logic                   from_queue;
   logic                   push;
   logic                   pop;
 
-  assign from_queue = queue_count != '0;
-  assign send       = ((credits != '0) | bst_ready_q) & (from_queue | burst_valid);
-  assign push       = burst_valid & ~(send & ~from_queue);
-  assign pop        = send & from_queue;
+  assign send = (holding_credit | bst_ready_q) & (queue_filled | burst_valid);
+  assign push = burst_valid & ~(send & ~queue_filled);
+  assign pop  = send & queue_filled;
 
   // Entries
-  logic [QUEUE_BITS-1:0] write_pointer;
-  logic [QUEUE_BITS-1:0] read_pointer;
-  queued_burst_t         entries [OUT_QUEUE];
+  logic [OUT_QUEUE-1:0] write_select;
+  logic [OUT_QUEUE-1:0] read_select;
+  queued_burst_t        selected [OUT_QUEUE];
 
   for (genvar entry = 0; entry < OUT_QUEUE; entry++) begin : gen_entry
     logic          entry_clock;
@@ -62,7 +64,7 @@ module mtt_slice_queue
 
     mtt_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (write_pointer == QUEUE_BITS'(entry))),
+      .enable      (push & write_select[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -71,38 +73,51 @@ module mtt_slice_queue
       stored <= burst;
     end
 
-    assign entries[entry] = stored;
+    assign selected[entry] = stored & {$bits(queued_burst_t){read_select[entry]}};
   end
 
-  function automatic logic [QUEUE_BITS-1:0] advance(input logic [QUEUE_BITS-1:0] pointer);
-    return (pointer == QUEUE_BITS'(OUT_QUEUE - 1)) ? '0 : pointer + 1'b1;
-  endfunction
+  queued_burst_t head;
+
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < OUT_QUEUE; entry++) begin
+      head = head | selected[entry];
+    end
+  end
 
   // Pointers, credits and reservations
+  logic [QUEUE_COUNT_BITS-1:0] count_next;
+  logic [CREDIT_BITS-1:0]      credits_next;
   logic [QUEUE_COUNT_BITS-1:0] reserved;
   logic [QUEUE_COUNT_BITS-1:0] reserved_next;
 
+  assign count_next    = queue_count + QUEUE_COUNT_BITS'(push) - QUEUE_COUNT_BITS'(pop);
+  assign credits_next  = credits + CREDIT_BITS'(bst_ready_q) - CREDIT_BITS'(send);
   assign reserved_next = reserved + QUEUE_COUNT_BITS'(lookup_issue) - QUEUE_COUNT_BITS'(send);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      queue_count   <= '0;
-      credits       <= CREDIT_BITS'(BST_CREDITS);
-      reserved      <= '0;
-      reserve_ok    <= 1'b1;
+      write_select   <= OUT_QUEUE'(1);
+      read_select    <= OUT_QUEUE'(1);
+      queue_count    <= '0;
+      queue_filled   <= 1'b0;
+      credits        <= CREDIT_BITS'(BST_CREDITS);
+      holding_credit <= 1'b1;
+      reserved       <= '0;
+      reserve_ok     <= 1'b1;
     end else begin
       if (push) begin
-        write_pointer <= advance(write_pointer);
+        write_select <= {write_select[OUT_QUEUE-2:0], write_select[OUT_QUEUE-1]};
       end
       if (pop) begin
-        read_pointer <= advance(read_pointer);
+        read_select <= {read_select[OUT_QUEUE-2:0], read_select[OUT_QUEUE-1]};
       end
-      queue_count <= queue_count + QUEUE_COUNT_BITS'(push) - QUEUE_COUNT_BITS'(pop);
-      credits     <= credits + CREDIT_BITS'(bst_ready_q) - CREDIT_BITS'(send);
-      reserved    <= reserved_next;
-      reserve_ok  <= reserved_next < QUEUE_COUNT_BITS'(OUT_QUEUE);
+      queue_count    <= count_next;
+      queue_filled   <= count_next != '0;
+      credits        <= credits_next;
+      holding_credit <= credits_next != '0;
+      reserved       <= reserved_next;
+      reserve_ok     <= reserved_next < QUEUE_COUNT_BITS'(OUT_QUEUE);
     end
   end
 
@@ -119,7 +134,7 @@ module mtt_slice_queue
 
   always_ff @(posedge clk) begin
     if (send) begin
-      outgoing <= from_queue ? entries[read_pointer] : burst;
+      outgoing <= queue_filled ? head : burst;
     end
   end
 

@@ -13,7 +13,6 @@ module mtt_slice_region
   input  logic         valid_r,
   input  pass_t        pass_r,
   input  logic [23:0]  key_tag_r,
-  input  logic [32:0]  end_r,
   input  logic [127:0] region_word,
 
   // Level-1 table port
@@ -33,6 +32,11 @@ module mtt_slice_region
   output logic         bank_l
 );
 
+  // End of the request, summed while the region word is read
+  logic [32:0] request_end;
+
+  assign request_end = {1'b0, pass_r.progress.offset} + 33'(pass_r.progress.remaining);
+
   // Region descriptor checks
   logic       parity_bad;
   logic       present;
@@ -43,7 +47,7 @@ module mtt_slice_region
   assign parity_bad = ^region_word;
   assign present    = region_word[0] & (region_word[24:1] == key_tag_r);
   assign permitted  = pass_r.write ? region_word[67] : region_word[66];
-  assign in_bounds  = end_r <= {1'b0, region_word[65:34]};
+  assign in_bounds  = request_end <= {1'b0, region_word[65:34]};
   assign chunk      = region_word[33:25] + pass_r.progress.offset[29:21];
 
   pass_t checked;

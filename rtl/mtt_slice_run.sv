@@ -43,37 +43,57 @@ module mtt_slice_run
     end
   end
 
+  // Carry into bit "position" of a 24-bit sum with carry in, by a
+  // parallel prefix over generate and transmit, so that each compare
+  // needs no full adder
+  function automatic logic carry_into(input logic [23:0] first,
+                                      input logic [23:0] second,
+                                      input int          position);
+    logic [23:0] generated;
+    logic [23:0] transmitted;
+    generated    = first & second;
+    transmitted  = first | second;
+    generated[0] = generated[0] | transmitted[0];
+    for (int shift = 1; shift < 24; shift = shift * 2) begin
+      generated   = generated | (transmitted & (generated << shift));
+      transmitted = transmitted & (transmitted << shift);
+    end
+    return generated[position-1];
+  endfunction
+
   // Per-bank checks
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
     logic [20:0] start;
     logic [21:0] length;
-    logic        below_start;
-    logic [22:0] minuend;
-    logic [22:0] start_term;
-    logic [22:0] length_term;
-    logic [22:0] partial_sum;
-    logic [21:0] partial_carry;
-    logic [22:0] end_difference;
+    logic [23:0] offset_term;
+    logic [23:0] start_term;
+    logic [23:0] length_term;
+    logic [23:0] partial_sum;
+    logic [23:0] partial_carry;
+    logic        from_start;
+    logic        before_end;
 
     assign start  = run_word[bank][68:48];
     assign length = run_word[bank][90:69];
 
     assign parity_bad[bank] = ^run_word[bank];
+    assign delta[bank]      = chunk_offset - start;
 
-    assign {below_start, delta[bank]} = {1'b0, chunk_offset} - {1'b0, start};
+    // Offset at or above the start: offset - start leaves a carry
+    assign offset_term   = {3'b000, chunk_offset};
+    assign start_term    = ~{3'b000, start};
+    assign from_start    = carry_into(offset_term, start_term, 24);
 
-    // The end test (offset - start - length < 0) is summed in carry-save
-    // form, so that only one carry chain follows the SRAM output.
-    assign minuend        = {2'b00, chunk_offset};
-    assign start_term     = ~{2'b00, start};
-    assign length_term    = ~{1'b0, length};
-    assign partial_sum    = minuend ^ start_term ^ length_term;
-    assign partial_carry  = (minuend[21:0] & start_term[21:0])
-                          | (minuend[21:0] & length_term[21:0])
-                          | (start_term[21:0] & length_term[21:0]);
-    assign end_difference = partial_sum + {partial_carry, 1'b1} + 23'd1;
+    // Offset below the end: offset - start - length is negative. The
+    // three terms are reduced to two in carry-save form first.
+    assign length_term   = ~{2'b00, length};
+    assign partial_sum   = offset_term ^ start_term ^ length_term;
+    assign partial_carry = {(offset_term[22:0] & start_term[22:0])
+                          | (offset_term[22:0] & length_term[22:0])
+                          | (start_term[22:0] & length_term[22:0]), 1'b1};
+    assign before_end    = partial_sum[23] ^ partial_carry[23] ^ carry_into(partial_sum, partial_carry, 23);
 
-    assign hit[bank] = in_chunk_u[bank] & ~below_start & ($signed(end_difference) < 0);
+    assign hit[bank] = in_chunk_u[bank] & from_start & before_end;
   end
 
   // Lowest run of the chunk that holds the offset

@@ -1,5 +1,5 @@
 // ===========================================================================
-// mtt_slice_splitter.sv : stage S, burst length and writeback
+// mtt_slice_splitter.sv : stage S, burst and context writeback
 // ===========================================================================
 
 module mtt_slice_splitter
@@ -10,8 +10,8 @@ module mtt_slice_splitter
   input  logic                valid_s,
   input  pass_t               pass_s,
   input  logic [47:0]         host_s,
-  input  logic [21:0]         run_left_s,
-  input  logic [12:0]         page_left_s,
+  input  logic [9:0]          length_s,
+  input  logic                fits_s,
   input  logic                check_s,
   input  logic                parity_bad_s,
   input  logic                page_valid_s,
@@ -32,36 +32,9 @@ module mtt_slice_splitter
   output logic                parity_error
 );
 
-  localparam logic [9:0] MAX_BURST = 10'd512;
-
   progress_t progress;
 
   assign progress = pass_s.progress;
-
-  // Limits clamped to one burst
-  logic       remaining_large;
-  logic [9:0] remaining_limit;
-  logic [9:0] run_limit;
-  logic [9:0] page_limit;
-
-  assign remaining_large = (|progress.remaining[15:10]) | (progress.remaining[9] & |progress.remaining[8:0]);
-  assign remaining_limit = remaining_large ? MAX_BURST : progress.remaining[9:0];
-  assign run_limit       = (|run_left_s[21:9]) ? MAX_BURST : run_left_s[9:0];
-  assign page_limit      = (|page_left_s[12:9]) ? MAX_BURST : page_left_s[9:0];
-
-  // Least of the limits, compared in parallel
-  logic       remaining_first;
-  logic       run_first;
-  logic       page_first;
-  logic [9:0] length;
-
-  assign remaining_first = (remaining_limit <= run_limit) & (remaining_limit <= page_limit);
-  assign run_first       = ~(remaining_limit <= run_limit) & (run_limit <= page_limit);
-  assign page_first      = ~remaining_first & ~run_first;
-
-  assign length = (remaining_limit & {10{remaining_first}})
-                | (run_limit & {10{run_first}})
-                | (page_limit & {10{page_first}});
 
   // Final status
   logic [3:0] status;
@@ -80,14 +53,14 @@ module mtt_slice_splitter
   end
 
   assign error = status != STATUS_OK;
-  assign last  = error | (remaining_first & ~remaining_large);
+  assign last  = error | fits_s;
 
   // Burst fields
   always_comb begin
     burst                                  = '0;
     burst.destination                      = pass_s.source;
     burst.burst[BST_ADDR_LSB +: 48]        = error ? 48'd0 : host_s;
-    burst.burst[BST_LENGTH_LSB +: 10]      = error ? 10'd0 : length;
+    burst.burst[BST_LENGTH_LSB +: 10]      = error ? 10'd0 : length_s;
     burst.burst[BST_TAG_LSB +: 12]         = pass_s.tag;
     burst.burst[BST_STATUS_LSB +: 4]       = status;
     burst.burst[BST_LAST_BIT]              = last;
@@ -107,9 +80,9 @@ module mtt_slice_splitter
 
   assign writeback_valid              = valid_s;
   assign writeback_last               = last;
-  assign writeback_progress.offset    = progress.offset + 32'(length);
-  assign writeback_progress.remaining = progress.remaining - 16'(length);
-  assign writeback_progress.position  = progress.position + 16'(length);
+  assign writeback_progress.offset    = progress.offset + 32'(length_s);
+  assign writeback_progress.remaining = progress.remaining - 16'(length_s);
+  assign writeback_progress.position  = progress.position + 16'(length_s);
 
   // Events
   assign good_burst   = valid_s & ~error;

@@ -74,9 +74,11 @@ module mtt_slice_update
     upd_data_q <= upd_data;
   end
 
-  // An update taken on the port issues in the next cycle. Ready is
-  // raised every other cycle at most, so lookups keep half the slots.
-  assign update_issue = upd_valid_q & upd_ready_q;
+  // Ready is raised every other cycle at most, so lookups keep at least
+  // half the issue slots.
+  logic taken;
+
+  assign taken = upd_valid_q & upd_ready_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -170,9 +172,33 @@ module mtt_slice_update
     endcase
   end
 
-  assign region_update       = update_issue & (table_code == TABLE_REGION) & ~refused;
-  assign region_update_index = index[7:0];
-  assign region_update_word  = issued.word;
+  // Prepared update, issued in the next cycle
+  logic    prepare_clock;
+  update_t prepared;
+
+  mtt_clock_gate u_prepare_gate (
+    .clk         (clk),
+    .enable      (taken),
+    .test_enable (scan_en),
+    .gated_clk   (prepare_clock)
+  );
+
+  always_ff @(posedge prepare_clock) begin
+    prepared <= issued;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_issue <= 1'b0;
+    end else begin
+      update_issue <= taken;
+    end
+  end
+
+  // Region write at I
+  assign region_update       = update_issue & (prepared.table_code == TABLE_REGION) & ~prepared.refused;
+  assign region_update_index = prepared.index[7:0];
+  assign region_update_word  = prepared.word;
 
   // Update stages R, L, U and A
   localparam int STAGES = 4;
@@ -197,7 +223,7 @@ module mtt_slice_update
     update_t stored;
 
     if (stage == 0) begin : gen_first
-      assign stage_input[stage] = issued;
+      assign stage_input[stage] = prepared;
     end else begin : gen_next
       assign stage_input[stage] = stage_update[stage-1];
     end
