@@ -1,0 +1,79 @@
+# ===========================================================================
+# setup.tcl : top settings by stage of the flow
+# ===========================================================================
+
+set design goshen_mtt
+set sdc_files {
+  func  constraints/goshen_mtt.func.sdc
+  shift constraints/goshen_mtt.shift.sdc
+}
+
+# ---------------------------------------------------------------------------
+# Slice abstract
+# ---------------------------------------------------------------------------
+set slice_master mtt_slice
+set slice_dir    build/mtt_slice
+if {[info exists ::env(SLICE_DIR)]} {
+  set slice_dir $::env(SLICE_DIR)
+}
+set extra_lefs [list $slice_dir/$slice_master.lef]
+set extra_libs [dict create \
+  ss [list $slice_dir/${slice_master}_ss.lib] \
+  ff [list $slice_dir/${slice_master}_ff.lib]]
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Slices stand on the grid where sites, M3 and M5 tracks meet (0.432 um in
+# x) and rows and M4 tracks meet (2.16 um in y).
+set column_grid  0.432
+set row_grid     2.16
+set strip_width  15.0
+set channel_max  10.0
+set slice_halo_x 0.54
+set slice_halo_y 1.08
+set tap_distance 25
+
+# Spine tracks that the lanes may take, as a share of each layer
+set lane_shares {M2 0.2 M4 0.5 M6 0.5}
+
+# Height of the band along the spine centre line kept for the clock trunk
+set trunk_band 6.48
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+set side_layers  {M4 M6}
+set south_layers {M3 M5 M7}
+set over_slice_layers {M7}
+set pin_tracks   2
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# M5 straps reach the rails of the spine, channels and strips; M8 and M9
+# form the mesh over the whole die. Widths and pitches are for one strap
+# of each net.
+set rail_strap_width 0.216
+set rail_strap_pitch 10.8
+set mesh_m8_width    1.0
+set mesh_m8_pitch    10.8
+set mesh_m9_width    2.0
+set mesh_m9_pitch    8.64
+
+# M8 and M9 have no resistance in the kit's LEF, which stops the grid
+# analysis: these are the extraction rules' figures (kohm per um).
+set mesh_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Bumps: an area array from the die centre, VDD and VSS alternating
+set bump_pitch 40.0
+set bump_pad   20.0
+set supply_volts 0.63
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set signal_layers M2-M7
+set place_density 0.55
+set setup_margin  0
+set scan_chains   0
