@@ -27,28 +27,40 @@ set_tie_cells -high $kit_tie_high -low $kit_tie_low
 
 # File list
 # One word a line or more; // and # start comments, +incdir+ and -I name
-# include folders. Paths count from the repository, else from the list.
-set sources {}
-set includes {}
-set list_dir [file dirname $rtl_list]
-set handle [open $rtl_list]
-foreach line [split [read $handle] "\n"] {
-  regsub {(//|#).*$} $line {} line
-  foreach word $line {
-    if {[regexp {^\+incdir\+(.*)$} $word -> dirs]} {
-      foreach dir [split [string trimright $dirs +] +] { lappend includes $dir }
-    } elseif {[regexp {^-I(.+)$} $word -> dir]} {
-      lappend includes $dir
-    } elseif {[file exists $word]} {
-      lappend sources $word
-    } elseif {[file exists $list_dir/$word]} {
-      lappend sources $list_dir/$word
-    } else {
-      error "$rtl_list: no file $word"
+# include folders and -f (-F) a nested list whose paths count from the
+# repository (from its own folder). Other paths count from the repository,
+# else from the list.
+proc read_file_list {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set list_dir [file dirname $path]
+  set nested ""
+  foreach line [split $text "\n"] {
+    regsub {(//|#).*$} $line {} line
+    foreach word $line {
+      if {$nested ne ""} {
+        read_file_list [expr {$nested eq "-f" ? $word : "$list_dir/$word"}]
+        set nested ""
+      } elseif {$word in {-f -F}} {
+        set nested $word
+      } elseif {[regexp {^\+incdir\+(.*)$} $word -> dirs]} {
+        foreach dir [split [string trimright $dirs +] +] { lappend ::includes $dir }
+      } elseif {[regexp {^-I(.+)$} $word -> dir]} {
+        lappend ::includes $dir
+      } elseif {[file exists $word]} {
+        lappend ::sources $word
+      } elseif {[file exists $list_dir/$word]} {
+        lappend ::sources $list_dir/$word
+      } else {
+        error "$path: no file $word"
+      }
     }
   }
 }
-close $handle
+set sources {}
+set includes {}
+read_file_list $rtl_list
 
 # Registers
 # Registers stay as written, with their polarity, so that the layout, the
