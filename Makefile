@@ -19,9 +19,7 @@ TOP_DIR   := $(BUILD)/$(TOP)
 # and every result is remade from committed files alone.
 RTL_LIST_$(SLICE) ?= rtl/$(SLICE).f
 RTL_LIST_$(TOP)   ?= rtl/$(TOP).f
-rtl_sources = $(shell test -f $(1) && sed -e 's,//.*,,' -e 's,\#.*,,' $(1) | \
-                tr ' \t' '\n\n' | grep -v -e '^[-+]' -e '^$$' | \
-                while read f; do if test -f "$$f"; then echo "$$f"; else echo "$(dir $(1))$$f"; fi; done)
+rtl_sources = $(shell test -f $(1) && python3 scripts/rtl_files.py $(1))
 
 FLOW_LIB = $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
@@ -55,7 +53,7 @@ define write_hash
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 
-$(BUILD)/%/synth.inputs.sha: $$(call rtl_sources,$$(RTL_LIST_$$*)) $$(RTL_LIST_$$*) \
+$(BUILD)/%/synth.inputs.sha: $$(call rtl_sources,$$(RTL_LIST_$$*)) $$(RTL_LIST_$$*) scripts/rtl_files.py \
                              $$(wildcard constraints/$$*.func.sdc) $$(SYNTH_LIBS_$$*) \
                              flow/lib/kit.tcl $(TOOL_FILES) FORCE
 	$(call write_hash,$(SYNTH) $(SYNTH_BOXES_$*))
