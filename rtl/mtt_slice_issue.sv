@@ -118,10 +118,10 @@ module mtt_slice_issue
   assign alloc_progress.position  = 16'd0;
 
   // Context state
-  logic [CONTEXTS-1:0] free;
-  logic [CONTEXTS-1:0] eligible;
-  logic [CONTEXTS-1:0] alloc_slot;
-  logic [CONTEXTS-1:0] round_robin;
+  logic [CONTEXTS-1:0]   free;
+  logic [CONTEXTS-1:0]   eligible;
+  logic [CONTEXTS-1:0]   alloc_slot;
+  logic [CONTEXTS-1:0]   round_robin;
   logic [COUNT_BITS-1:0] busy;
 
   assign alloc_write = alloc_slot & {CONTEXTS{new_valid}};
@@ -160,9 +160,6 @@ module mtt_slice_issue
   assign free_next = (free & ~alloc_write) | freed;
   assign busy_next = busy + COUNT_BITS'(new_valid) - COUNT_BITS'(writeback_valid & writeback_last);
 
-  // A ready raised now can be followed by a request next cycle, so one
-  // context beyond the one being allocated must stay free. The context
-  // that the pass in V frees next cycle counts as free already.
   always_ff @(posedge clk) begin
     if (reset) begin
       free        <= '1;
@@ -170,16 +167,31 @@ module mtt_slice_issue
       alloc_slot  <= CONTEXTS'(1);
       round_robin <= '0;
       busy        <= '0;
-      req_ready   <= 1'b0;
     end else begin
       free       <= free_next;
       eligible   <= (eligible | alloc_write | returned) & ~grant;
       alloc_slot <= lowest_one(free_next);
+      busy       <= busy_next;
       if (lookup_issue) begin
         round_robin <= lower_any(grant);
       end
-      busy      <= busy_next;
-      req_ready <= tables_ready & (busy_next + COUNT_BITS'(req_ready) < COUNT_BITS'(CONTEXTS) + COUNT_BITS'(ending_v));
+    end
+  end
+
+  // Request ready. A ready raised now can be followed by a request next
+  // cycle, so one context beyond the one being allocated must stay free.
+  // The context that the pass in V frees next cycle counts as free.
+  logic [COUNT_BITS-1:0] ready_load;
+  logic [COUNT_BITS-1:0] ready_room;
+
+  assign ready_load = busy_next + COUNT_BITS'(req_ready);
+  assign ready_room = COUNT_BITS'(CONTEXTS) + COUNT_BITS'(ending_v);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= tables_ready & (ready_load < ready_room);
     end
   end
 

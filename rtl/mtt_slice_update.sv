@@ -102,6 +102,7 @@ module mtt_slice_update
   assign data       = upd_data_q[DATA_LSB +: 128];
 
   // Refusal rules
+  logic        code_over;
   logic        index_over;
   logic        outside;
   logic        count_over;
@@ -131,48 +132,47 @@ module mtt_slice_update
         index_over = |index[9:7];
         outside    = data[127];
       end
-      default: begin
-        index_over = 1'b1;
-      end
+      default: ;
     endcase
   end
 
+  assign code_over  = table_code > TABLE_VALID_HIGH;
   assign count_over = (table_code == TABLE_LEVEL1) & (data[12:10] > 3'd4);
   assign run_end    = 23'(data[68:48]) + 23'(data[90:69]);
   assign run_over   = (table_code == TABLE_RUN) & (run_end > CHUNK_BYTES);
-  assign refused    = index_over | outside | count_over | run_over | (|reserved);
+  assign refused    = code_over | index_over | outside | count_over | run_over | (|reserved);
 
   // Stored words with even parity
   logic    parity;
-  update_t issued;
+  update_t checked;
 
   assign parity = ^data[126:0];
 
   always_comb begin
-    issued.table_code = table_code;
-    issued.index      = index;
-    issued.refused    = refused;
+    checked.table_code = table_code;
+    checked.index      = index;
+    checked.refused    = refused;
     case (table_code)
       TABLE_LEVEL1: begin
-        issued.word        = {64'd0, parity ^ invert, data[62:0]};
-        issued.half_parity = 1'b0;
+        checked.word        = {64'd0, parity ^ invert, data[62:0]};
+        checked.half_parity = 1'b0;
       end
       TABLE_VALID_LOW: begin
-        issued.word        = data;
-        issued.half_parity = parity ^ data[127];
+        checked.word        = data;
+        checked.half_parity = parity ^ data[127];
       end
       TABLE_VALID_HIGH: begin
-        issued.word        = data;
-        issued.half_parity = parity ^ invert;
+        checked.word        = data;
+        checked.half_parity = parity ^ invert;
       end
       default: begin
-        issued.word        = {parity ^ invert, data[126:0]};
-        issued.half_parity = 1'b0;
+        checked.word        = {parity ^ invert, data[126:0]};
+        checked.half_parity = 1'b0;
       end
     endcase
   end
 
-  // Prepared update, issued in the next cycle
+  // Prepared update, checked in the next cycle
   logic    prepare_clock;
   update_t prepared;
 
@@ -184,7 +184,7 @@ module mtt_slice_update
   );
 
   always_ff @(posedge prepare_clock) begin
-    prepared <= issued;
+    prepared <= checked;
   end
 
   always_ff @(posedge clk) begin
@@ -253,7 +253,7 @@ module mtt_slice_update
   assign run_update_word  = stage_update[1].word;
 
   // Validity staging register
-  update_t      at_a;
+  update_t      update_a;
   logic         low_half;
   logic         high_half;
   logic         staged_valid;
@@ -264,11 +264,11 @@ module mtt_slice_update
   logic         stage_low;
   logic         staging_clock;
 
-  assign at_a         = stage_update[3];
-  assign low_half     = at_a.table_code == TABLE_VALID_LOW;
-  assign high_half    = at_a.table_code == TABLE_VALID_HIGH;
-  assign staged_match = staged_valid & (staged_index == at_a.index[6:0]);
-  assign stage_low    = stage_valid[3] & low_half & ~at_a.refused;
+  assign update_a     = stage_update[3];
+  assign low_half     = update_a.table_code == TABLE_VALID_LOW;
+  assign high_half    = update_a.table_code == TABLE_VALID_HIGH;
+  assign staged_match = staged_valid & (staged_index == update_a.index[6:0]);
+  assign stage_low    = stage_valid[3] & low_half & ~update_a.refused;
 
   mtt_clock_gate u_staging_gate (
     .clk         (clk),
@@ -278,15 +278,15 @@ module mtt_slice_update
   );
 
   always_ff @(posedge staging_clock) begin
-    staged_index  <= at_a.index[6:0];
-    staged_half   <= at_a.word;
-    staged_parity <= at_a.half_parity;
+    staged_index  <= update_a.index[6:0];
+    staged_half   <= update_a.word;
+    staged_parity <= update_a.half_parity;
   end
 
   // Validity write at A, using up the staged half
-  assign validity_update       = stage_valid[3] & high_half & ~at_a.refused & staged_match;
-  assign validity_update_index = at_a.index[6:0];
-  assign validity_update_row   = {staged_parity ^ at_a.half_parity, at_a.word[126:0], staged_half};
+  assign validity_update       = stage_valid[3] & high_half & ~update_a.refused & staged_match;
+  assign validity_update_index = update_a.index[6:0];
+  assign validity_update_row   = {staged_parity ^ update_a.half_parity, update_a.word[126:0], staged_half};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -298,6 +298,6 @@ module mtt_slice_update
 
   // Completion
   assign update_done    = stage_valid[3];
-  assign update_refused = at_a.refused | (high_half & ~staged_match);
+  assign update_refused = update_a.refused | (high_half & ~staged_match);
 
 endmodule
