@@ -9,8 +9,12 @@ set_routing_layers -signal $signal_layers
 # ---------------------------------------------------------------------------
 # A first placement by wire length alone gives the flops the places by
 # which the chains are stitched; the timed placement then starts afresh.
+# A level whose chains follow an order of their own defines the proc
+# stitch_level_chains in its setup.
 global_placement -density $place_density
-if {$scan_chains > 0} {
+if {[info procs stitch_level_chains] ne ""} {
+  stitch_level_chains
+} elseif {$scan_chains > 0} {
   scan_stitch $scan_chains scan_in scan_out
 }
 

@@ -233,9 +233,11 @@ proc bus_ports {patterns} {
 
 # Spread the ports over [from, to] on the pin layer's tracks.
 proc place_pin_row {ports from to} {
+  set layer [[ord::get_db_tech] findLayer $::pin_layer]
+  lassign [[[block] findTrackGrid $layer] getGridPatternX 0] origin lines pitch
+  set offset [um $origin]
+  set track [um $pitch]
   set count [llength $ports]
-  set track 0.048
-  set offset 0.012
   set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
   if {$count > 1 && $step < 2 * $track} {
     error "pins from $from to $to: $count ports closer than two tracks"
