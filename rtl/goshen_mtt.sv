@@ -51,6 +51,7 @@ module goshen_mtt
   logic                                core_rst_n;
   /* verilator lint_on SYNCASYNCNET */
   logic                                apb_rst_n;
+  logic                                receive_rst_n;
   logic [SLICES-1:0]                   slice_rst_n;
   logic                                ports_open;
 
@@ -122,14 +123,15 @@ module goshen_mtt
   // ===========================================================================
 
   mtt_reset_ctrl u_reset_ctrl (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .presetn      (presetn),
-    .core_rst_n   (core_rst_n),
-    .apb_rst_n    (apb_rst_n),
-    .slice_rst_n  (slice_rst_n),
-    .tables_ready (tables_ready),
-    .ports_open   (ports_open)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .presetn       (presetn),
+    .core_rst_n    (core_rst_n),
+    .apb_rst_n     (apb_rst_n),
+    .receive_rst_n (receive_rst_n),
+    .slice_rst_n   (slice_rst_n),
+    .tables_ready  (tables_ready),
+    .ports_open    (ports_open)
   );
 
   // ===========================================================================
@@ -206,7 +208,7 @@ module goshen_mtt
       .WIDTH (BST_W)
     ) u_fifo (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (receive_rst_n),
       .scan_en    (scan_en),
       .lane_valid (slice_bst_valid[s]),
       .lane_tag   (slice_bst_dst[s]),
@@ -304,6 +306,7 @@ module goshen_mtt
   mtt_core_regs u_core_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .receive_rst_n   (receive_rst_n),
     .apb_rst_n       (apb_rst_n),
     .access_request  (access_request),
     .access_clear    (access_clear),

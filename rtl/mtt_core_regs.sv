@@ -7,6 +7,7 @@ module mtt_core_regs
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          receive_rst_n,
   input  logic                          apb_rst_n,
 
   // Handshake from the APB side
@@ -50,6 +51,7 @@ module mtt_core_regs
   logic [2:0]                      held_field;
   logic                            clear;
   logic [SLICES-1:0][FIELDS-1:0]   event_seen;
+  logic [SLICES-1:0]               made_seen;
   logic [SLICES-1:0][FIELDS-1:0][31:0] counter;
   logic [31:0]                     selected_count;
 
@@ -110,10 +112,14 @@ module mtt_core_regs
   end
 
   // Event registers
+  // Bursts made are registered with the events, so that each update is
+  // noted against the bursts that its slice made up to the same cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!receive_rst_n) begin
       event_seen <= '0;
+      made_seen  <= '0;
     end else begin
+      made_seen <= burst_made;
       for (int s = 0; s < SLICES; s++) begin
         event_seen[s][FIELD_REQUEST] <= evt_request[s];
         event_seen[s][FIELD_BURST]   <= evt_burst[s];
@@ -135,7 +141,7 @@ module mtt_core_regs
           .clk             (clk),
           .rst_n           (rst_n),
           .clear           (clear),
-          .burst_made      (burst_made[s]),
+          .burst_made      (made_seen[s]),
           .delivered       (delivered),
           .delivered_slice (delivered_slice),
           .update_seen     (event_seen[s][f]),

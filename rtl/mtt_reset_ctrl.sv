@@ -12,6 +12,7 @@ module mtt_reset_ctrl
   // Synchronised resets in the core domain
   output logic              core_rst_n,
   output logic              apb_rst_n,
+  output logic              receive_rst_n,
 
   // Slices
   output logic [SLICES-1:0] slice_rst_n,
@@ -20,14 +21,11 @@ module mtt_reset_ctrl
   output logic              ports_open
 );
 
-  // Cycles after the slice resets release before tables_ready is trusted.
-  // A slice still shows its ready from before the reset until its own reset
-  // register has acted, which takes two or three cycles.
-  localparam int ARM_STAGES = 4;
+  localparam int RECEIVE_STAGES = 3;
 
-  logic [SLICES-1:0] slice_rst_stage;
-  logic [SLICES-1:0] ready_seen;
-  logic [ARM_STAGES-1:0] arm;
+  logic [SLICES-1:0]         slice_rst_stage;
+  logic [SLICES-1:0]         ready_seen;
+  logic [RECEIVE_STAGES-1:0] receive_delay;
 
   // Reset synchronisers
   mtt_reset_sync u_core_reset (
@@ -53,17 +51,33 @@ module mtt_reset_ctrl
     end
   end
 
+  // Reset of the slice receivers
+  // A slice registers its rst_n before using it, so its outputs still come
+  // from before the reset for up to three cycles after rst_n falls. Every
+  // register that samples a slice output is held in reset until three cycles
+  // after the slices are released, so none of those values is taken.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      receive_delay <= '0;
+    else
+      receive_delay <= {receive_delay[RECEIVE_STAGES-2:0], slice_rst_n[0]};
+  end
+
+  assign receive_rst_n = receive_delay[RECEIVE_STAGES-1];
+
   // Port opening
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      arm        <= '0;
+    if (!receive_rst_n)
       ready_seen <= '0;
-      ports_open <= 1'b0;
-    end else begin
-      arm        <= {arm[ARM_STAGES-2:0], slice_rst_n[0]};
+    else
       ready_seen <= tables_ready;
-      ports_open <= ports_open || (arm[ARM_STAGES-1] && ready_seen == '1);
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      ports_open <= 1'b0;
+    else if (ready_seen == '1)
+      ports_open <= 1'b1;
   end
 
 endmodule

@@ -11,15 +11,13 @@ module mtt_upd_track
   input  logic                     rst_n,
   input  logic                     clear,
 
-  // Bursts made by the slice, straight from its lane
+  // Bursts made by the slice and updates written or refused, registered
   input  logic                     burst_made,
+  input  logic                     update_seen,
 
   // Bursts delivered at the burst ports
   input  logic [ENGINES-1:0]       delivered,
   input  logic [ENGINES-1:0][2:0]  delivered_slice,
-
-  // Updates written or refused, registered
-  input  logic                     update_seen,
 
   output logic [31:0]              done_count
 );
@@ -27,7 +25,6 @@ module mtt_upd_track
   // Bursts between the slice and the ports stay well under half this range
   localparam int TRACK_W = 8;
 
-  logic               made_seen;
   logic [TRACK_W-1:0] made_count;
   logic [TRACK_W-1:0] delivered_count;
   logic [3:0]         delivered_now;
@@ -49,12 +46,10 @@ module mtt_upd_track
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      made_seen       <= 1'b0;
       made_count      <= '0;
       delivered_count <= '0;
     end else begin
-      made_seen       <= burst_made;
-      made_count      <= made_count + TRACK_W'(made_seen);
+      made_count      <= made_count + TRACK_W'(burst_made);
       delivered_count <= delivered_count + TRACK_W'(delivered_now);
     end
   end
@@ -90,7 +85,7 @@ module mtt_upd_track
 
   always_ff @(posedge clk) begin
     if (!pending) begin
-      snapshot_made <= made_count + TRACK_W'(made_seen);
+      snapshot_made <= made_count + TRACK_W'(burst_made);
       snapshot_seen <= seen_count + 32'(update_seen);
     end
   end
