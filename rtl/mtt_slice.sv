@@ -9,22 +9,25 @@ module mtt_slice
   input  logic                   clk,
   input  logic                   rst_n,
 
+  // Request port
   input  logic                   req_valid,
   output logic                   req_ready,
   input  logic [REQ_W-1:0]       req_data,
   input  logic [2:0]             req_src,
 
+  // Burst port
   output logic                   bst_valid,
   input  logic                   bst_ready,
   output logic [BST_W-1:0]       bst_data,
   output logic [2:0]             bst_dst,
 
+  // Update port
   input  logic                   upd_valid,
   output logic                   upd_ready,
   input  logic [SLICE_UPD_W-1:0] upd_data,
 
+  // Status and events
   output logic                   tables_ready,
-
   output logic                   evt_request,
   output logic                   evt_burst,
   output logic                   evt_error,
@@ -32,6 +35,7 @@ module mtt_slice
   output logic                   evt_update,
   output logic                   evt_refused,
 
+  // Scan
   input  logic                   scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]             scan_in,

@@ -109,24 +109,24 @@ module mtt_slice_run
   end
 
   // Fields of the selected run
-  logic [47:0] base;
-  logic [20:0] offset_in_run;
-  logic [21:0] length;
-  logic        all_valid;
-  logic [6:0]  bitmap_row;
+  logic [47:0] selected_base;
+  logic [20:0] selected_delta;
+  logic [21:0] selected_length;
+  logic        selected_all_valid;
+  logic [6:0]  selected_bitmap_row;
 
   always_comb begin
-    base          = '0;
-    offset_in_run = '0;
-    length        = '0;
-    all_valid     = 1'b0;
-    bitmap_row    = '0;
+    selected_base       = '0;
+    selected_delta      = '0;
+    selected_length     = '0;
+    selected_all_valid  = 1'b0;
+    selected_bitmap_row = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      base          = base | (run_word[bank][47:0] & {48{select[bank]}});
-      offset_in_run = offset_in_run | (delta[bank] & {21{select[bank]}});
-      length        = length | (run_word[bank][90:69] & {22{select[bank]}});
-      all_valid     = all_valid | (run_word[bank][91] & select[bank]);
-      bitmap_row    = bitmap_row | (run_word[bank][98:92] & {7{select[bank]}});
+      selected_base       = selected_base | (run_word[bank][47:0] & {48{select[bank]}});
+      selected_delta      = selected_delta | (delta[bank] & {21{select[bank]}});
+      selected_length     = selected_length | (run_word[bank][90:69] & {22{select[bank]}});
+      selected_all_valid  = selected_all_valid | (run_word[bank][91] & select[bank]);
+      selected_bitmap_row = selected_bitmap_row | (run_word[bank][98:92] & {7{select[bank]}});
     end
   end
 
@@ -141,11 +141,11 @@ module mtt_slice_run
 
   always_ff @(posedge clk) begin
     pass_a       <= pass_u;
-    base_a       <= base;
-    delta_a      <= offset_in_run;
-    length_a     <= length;
-    all_valid_a  <= all_valid;
-    bitmap_row_a <= bitmap_row;
+    base_a       <= selected_base;
+    delta_a      <= selected_delta;
+    length_a     <= selected_length;
+    all_valid_a  <= selected_all_valid;
+    bitmap_row_a <= selected_bitmap_row;
     hit_a        <= |hit;
     parity_bad_a <= |(parity_bad & in_chunk_u);
   end
