@@ -5,7 +5,7 @@
 package mtt_pkg;
 
   // Sizes
-  localparam int CONTEXTS       = 24;
+  localparam int CONTEXTS       = 32;
   localparam int SLICES         = 8;
   localparam int ENGINES        = 8;
   localparam int REQ_FIFO_DEPTH = 5;
