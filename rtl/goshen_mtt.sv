@@ -44,6 +44,9 @@ module goshen_mtt
   output logic [8:0]               scan_out
 );
 
+  // Request bits carried to the slices, the reserved field folded into one
+  localparam int REQ_LANE_W = REQ_RSVD_LSB + 1;
+
   // Resets
   // The synchronised core reset clears the port flops at once and every
   // other register at the next edge.
@@ -57,19 +60,19 @@ module goshen_mtt
 
   // Request crossbar
   logic [ENGINES-1:0]                  req_head_valid;
-  logic [ENGINES-1:0][REQ_W-1:0]       req_head_data;
+  logic [ENGINES-1:0][REQ_LANE_W-1:0]  req_head_data;
   logic [ENGINES-1:0][2:0]             req_head_slice;
   logic [SLICES-1:0][ENGINES-1:0]      req_grant;
   logic [ENGINES-1:0]                  req_pop;
   logic [SLICES-1:0]                   req_lane_valid;
-  logic [SLICES-1:0][REQ_W-1:0]        req_lane_data;
+  logic [SLICES-1:0][REQ_LANE_W-1:0]   req_lane_data;
   logic [SLICES-1:0][2:0]              req_lane_src;
   logic [SLICES-1:0]                   req_credit;
 
   // Slice request inputs
   logic [SLICES-1:0]                   slice_req_valid;
   logic [SLICES-1:0]                   slice_req_ready;
-  logic [SLICES-1:0][REQ_W-1:0]        slice_req_data;
+  logic [SLICES-1:0][REQ_LANE_W-1:0]   slice_req_data;
   logic [SLICES-1:0][2:0]              slice_req_src;
 
   // Slice burst outputs
@@ -181,7 +184,7 @@ module goshen_mtt
     mtt_landing_fifo #(
       .DEPTH (REQ_FIFO_DEPTH),
       .TAG_W (3),
-      .WIDTH (REQ_W)
+      .WIDTH (REQ_LANE_W)
     ) u_fifo (
       .clk        (clk),
       .rst_n      (core_rst_n),
@@ -334,7 +337,7 @@ module goshen_mtt
     .rst_n        (slice_rst_n[0]),
     .req_valid    (slice_req_valid[0]),
     .req_ready    (slice_req_ready[0]),
-    .req_data     (slice_req_data[0]),
+    .req_data     ({{(REQ_W-REQ_LANE_W){1'b0}}, slice_req_data[0]}),
     .req_src      (slice_req_src[0]),
     .bst_valid    (slice_bst_valid[0]),
     .bst_ready    (slice_bst_ready[0]),
@@ -360,7 +363,7 @@ module goshen_mtt
     .rst_n        (slice_rst_n[1]),
     .req_valid    (slice_req_valid[1]),
     .req_ready    (slice_req_ready[1]),
-    .req_data     (slice_req_data[1]),
+    .req_data     ({{(REQ_W-REQ_LANE_W){1'b0}}, slice_req_data[1]}),
     .req_src      (slice_req_src[1]),
     .bst_valid    (slice_bst_valid[1]),
     .bst_ready    (slice_bst_ready[1]),
@@ -386,7 +389,7 @@ module goshen_mtt
     .rst_n        (slice_rst_n[2]),
     .req_valid    (slice_req_valid[2]),
     .req_ready    (slice_req_ready[2]),
-    .req_data     (slice_req_data[2]),
+    .req_data     ({{(REQ_W-REQ_LANE_W){1'b0}}, slice_req_data[2]}),
     .req_src      (slice_req_src[2]),
     .bst_valid    (slice_bst_valid[2]),
     .bst_ready    (slice_bst_ready[2]),
@@ -412,7 +415,7 @@ module goshen_mtt
     .rst_n        (slice_rst_n[3]),
     .req_valid    (slice_req_valid[3]),
     .req_ready    (slice_req_ready[3]),
-    .req_data     (slice_req_data[3]),
+    .req_data     ({{(REQ_W-REQ_LANE_W){1'b0}}, slice_req_data[3]}),
     .req_src      (slice_req_src[3]),
     .bst_valid    (slice_bst_valid[3]),
     .bst_ready    (slice_bst_ready[3]),
@@ -438,7 +441,7 @@ module goshen_mtt
     .rst_n        (slice_rst_n[4]),
     .req_valid    (slice_req_valid[4]),
     .req_ready    (slice_req_ready[4]),
-    .req_data     (slice_req_data[4]),
+    .req_data     ({{(REQ_W-REQ_LANE_W){1'b0}}, slice_req_data[4]}),
     .req_src      (slice_req_src[4]),
     .bst_valid    (slice_bst_valid[4]),
     .bst_ready    (slice_bst_ready[4]),
@@ -464,7 +467,7 @@ module goshen_mtt
     .rst_n        (slice_rst_n[5]),
     .req_valid    (slice_req_valid[5]),
     .req_ready    (slice_req_ready[5]),
-    .req_data     (slice_req_data[5]),
+    .req_data     ({{(REQ_W-REQ_LANE_W){1'b0}}, slice_req_data[5]}),
     .req_src      (slice_req_src[5]),
     .bst_valid    (slice_bst_valid[5]),
     .bst_ready    (slice_bst_ready[5]),
@@ -490,7 +493,7 @@ module goshen_mtt
     .rst_n        (slice_rst_n[6]),
     .req_valid    (slice_req_valid[6]),
     .req_ready    (slice_req_ready[6]),
-    .req_data     (slice_req_data[6]),
+    .req_data     ({{(REQ_W-REQ_LANE_W){1'b0}}, slice_req_data[6]}),
     .req_src      (slice_req_src[6]),
     .bst_valid    (slice_bst_valid[6]),
     .bst_ready    (slice_bst_ready[6]),
@@ -516,7 +519,7 @@ module goshen_mtt
     .rst_n        (slice_rst_n[7]),
     .req_valid    (slice_req_valid[7]),
     .req_ready    (slice_req_ready[7]),
-    .req_data     (slice_req_data[7]),
+    .req_data     ({{(REQ_W-REQ_LANE_W){1'b0}}, slice_req_data[7]}),
     .req_src      (slice_req_src[7]),
     .bst_valid    (slice_bst_valid[7]),
     .bst_ready    (slice_bst_ready[7]),

@@ -7,30 +7,30 @@ module mtt_req_arbiter
 #(
   parameter logic [2:0] SLICE = 3'd0
 ) (
-  input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                                 clk,
+  input  logic                                 rst_n,
 
   // Skid buffer heads
-  input  logic [ENGINES-1:0]            head_valid,
-  input  logic [ENGINES-1:0][2:0]       head_slice,
-  input  logic [ENGINES-1:0][REQ_W-1:0] head_data,
-  output logic [ENGINES-1:0]            grant,
+  input  logic [ENGINES-1:0]                   head_valid,
+  input  logic [ENGINES-1:0][2:0]              head_slice,
+  input  logic [ENGINES-1:0][REQ_RSVD_LSB:0]   head_data,
+  output logic [ENGINES-1:0]                   grant,
 
   // Lane to the landing FIFO
-  input  logic                          credit_return,
-  output logic                          lane_valid,
-  output logic [REQ_W-1:0]              lane_data,
-  output logic [2:0]                    lane_src
+  input  logic                                 credit_return,
+  output logic                                 lane_valid,
+  output logic [REQ_RSVD_LSB:0]                lane_data,
+  output logic [2:0]                           lane_src
 );
 
   localparam int CREDIT_W = 4;
 
-  logic [ENGINES-1:0]  request;
-  logic [CREDIT_W-1:0] credit_count;
-  logic                credit_received;
-  logic                launch;
-  logic [REQ_W-1:0]    selected_data;
-  logic [2:0]          selected_src;
+  logic [ENGINES-1:0]    request;
+  logic [CREDIT_W-1:0]   credit_count;
+  logic                  credit_received;
+  logic                  launch;
+  logic [REQ_RSVD_LSB:0] selected_data;
+  logic [2:0]            selected_src;
 
   // Requests for this slice
   always_comb begin
@@ -68,7 +68,7 @@ module mtt_req_arbiter
     selected_data = '0;
     selected_src  = 3'd0;
     for (int e = 0; e < ENGINES; e++) begin
-      selected_data = selected_data | (head_data[e] & {REQ_W{grant[e]}});
+      selected_data = selected_data | (head_data[e] & {(REQ_RSVD_LSB+1){grant[e]}});
       selected_src  = selected_src | (3'(e) & {3{grant[e]}});
     end
   end

@@ -5,22 +5,22 @@
 module mtt_req_skid
   import mtt_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             port_clear_n,
-  input  logic             ports_open,
-  input  logic             scan_en,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  port_clear_n,
+  input  logic                  ports_open,
+  input  logic                  scan_en,
 
   // Request port
-  input  logic             req_valid,
-  output logic             req_ready,
-  input  logic [REQ_W-1:0] req_data,
+  input  logic                  req_valid,
+  output logic                  req_ready,
+  input  logic [REQ_W-1:0]      req_data,
 
   // Head towards the arbiters
-  output logic             head_valid,
-  output logic [REQ_W-1:0] head_data,
-  output logic [2:0]       head_slice,
-  input  logic             pop
+  output logic                  head_valid,
+  output logic [REQ_RSVD_LSB:0] head_data,
+  output logic [2:0]            head_slice,
+  input  logic                  pop
 );
 
   logic [1:0]       entry_valid;
@@ -63,13 +63,13 @@ module mtt_req_skid
 
   // Head
   // The reserved field goes on as its lowest bit alone, set when any
-  // reserved bit is set. The slice only tests the field for zero, and the
-  // lanes and landing FIFOs carry 34 bits less.
+  // reserved bit is set. The slice only tests the field for zero, so the
+  // lanes and landing FIFOs carry 34 bits less and the top ties the rest.
   assign head_valid    = entry_valid[read_pointer];
   assign head_slice    = entry_slice[read_pointer];
   assign head_request  = entry_data[read_pointer];
   assign head_reserved = head_request[REQ_W-1:REQ_RSVD_LSB] != '0;
-  assign head_data     = {{(REQ_W-REQ_RSVD_LSB-1){1'b0}}, head_reserved, head_request[REQ_RSVD_LSB-1:0]};
+  assign head_data     = {head_reserved, head_request[REQ_RSVD_LSB-1:0]};
 
   // Occupancy
   always_comb begin
