@@ -74,3 +74,6 @@ if {$channel_buffers} {
 # ---------------------------------------------------------------------------
 detailed_placement
 check_placement -verbose
+
+# Cells added since the floorplan join the supply nets.
+global_connect

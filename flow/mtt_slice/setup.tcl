@@ -24,7 +24,7 @@ set macro_halo      1.08
 set pin_layer       M5
 set pin_pitch       0.192
 set strap_width     0.216
-set strap_pitch     10.8
+set strap_pitch     4.32
 
 # Stages held to the channel that faces their macros' pins
 set west_channel_cells   {u_region_stage.* u_level1_stage.*}
