@@ -86,3 +86,16 @@ proc report_congestion {stage} {
   set_routing_layers -signal $::signal_layers
   tee -file $file [list global_route -allow_congestion -congestion_report_file $::build_dir/$stage.congestion.drc]
 }
+
+# Static drop of each supply, fed all along the top straps, at the power
+# that a toggle rate of 0.1 on the inputs gives: an estimate only, since
+# sign-off takes the workload's activity.
+proc report_supply_drop {stage} {
+  set file $::build_dir/$stage.drop.rpt
+  set_power_activity -input -activity 0.1
+  tee -file $file { report_power }
+  foreach net {VDD VSS} {
+    tee -file $file -append [list analyze_power_grid -net $net -source_type FULL \
+      -voltage_file $::build_dir/$stage.$net.voltage.csv]
+  }
+}

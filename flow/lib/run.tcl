@@ -48,6 +48,7 @@ switch $stage {
     save_stage 3_place
     report_stage 3_place
     report_congestion 3_place
+    report_supply_drop 3_place
   }
   abstract {
     source flow/lib/abstract.tcl
