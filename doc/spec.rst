@@ -37,9 +37,9 @@ The top ``goshen_mtt`` holds the crossbars, the update distribution, the APB
 block and the reset logic.
 
 The sizing parameter ``CONTEXTS`` (contexts per slice) stands in the package
-``mtt_pkg``. It is accepted from 6 to 32. A slice sustains
-min(1, CONTEXTS/7) bursts a cycle, which meets the required
-min(1, CONTEXTS/10).
+``mtt_pkg``. It is accepted from 6 to 32 and set to 32, the value nearest to
+the planned slice size (section 16). A slice sustains min(1, CONTEXTS/7)
+bursts a cycle, which meets the required min(1, CONTEXTS/10).
 
 3 Ports
 =======
@@ -264,7 +264,10 @@ column p mod 255 of row (bitmap row + p div 255) mod 128.
 A row is written by two updates: table code 3 carries row bits [127:0] and
 is held in a staging register; table code 4 carries row bits [254:128] in
 data [126:0] and writes the whole row if the staged half has the same index.
-The staged half is then used up. A second low half replaces the first.
+The staged half is then used up. A second low half replaces the first. A
+refused high half leaves the staged half in place, and a refused low half
+neither stages nor clears it. The invert bit of the high half applies to the
+row's parity, and that of the low half is ignored.
 
 6 Lookup
 ========
@@ -298,8 +301,8 @@ L       level-1 word, parity, the four run addresses
 U       four run words, parity of the runs below the count, offset compare
         and select of the matching run
 A       host address, page and validity row address
-V       validity row, parity, page bit
-S       burst length, burst output, context writeback
+V       validity row, parity, page bit, burst length
+S       next offset, burst output, context writeback
 ======= ==============================================================
 
 6.3 Checks in a pass
@@ -391,7 +394,8 @@ progress.
 
 The update port's input register sits at the spine centre. The slice field
 selects the lane to that slice. An update is accepted at the port only when
-that slice's lane can take it.
+that slice's lane can take it. A slice takes at most one update every second
+cycle, so lookups keep at least half of its issue slots.
 
 8 Ordering and Completion
 =========================
@@ -442,7 +446,10 @@ Each slice pulses ``evt_request`` for each request that it takes,
 ``evt_parity`` for each pass that ends with PARITY, ``evt_update`` for each
 update that writes its table or is refused, and ``evt_refused`` for each
 refused update. A validity low half counts in ``evt_update`` when it is
-staged.
+staged. ``evt_update`` pulses only once every burst of the passes issued
+before the update has left the slice, so that the top needs to follow those
+bursts only from the slice's burst port on. ``evt_refused`` pulses when the
+refusal is decided. A FORMAT pass reads no table and checks no parity.
 
 10 Clocks and Resets
 ====================
