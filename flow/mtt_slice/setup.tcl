@@ -26,10 +26,10 @@ set pin_pitch       0.192
 set strap_width     0.216
 set strap_pitch     4.32
 
-# Stages held to the channel that faces their macros' pins
-set west_channel_cells   {u_region_stage.* u_level1_stage.*}
-set middle_channel_cells {u_run_stage.*}
-set east_channel_cells   {u_address_stage.* u_validity_stage.*}
+# Stages and macro wrappers held to the channel that faces the pins
+set west_channel_cells   {u_region.* u_l1_0.* u_l1_1.* u_region_stage.* u_level1_stage.*}
+set middle_channel_cells {u_run0.* u_run1.* u_run2.* u_run3.* u_run_stage.*}
+set east_channel_cells   {u_valid0.* u_valid1.* u_address_stage.* u_validity_stage.*}
 
 # ---------------------------------------------------------------------------
 # Placement
