@@ -44,6 +44,15 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_m8_width -pitch $mesh_m8_pitch \
   -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_m9_width -pitch $mesh_m9_pitch \
   -offset $m9_offset -extend_to_boundary
+
+# The rows of the port strips end at the slices' halo, where the busiest
+# flops of the top sit; a pair of straps there keeps those row ends as
+# close to a strap as the middle of a row.
+set strip_pair_pitch [expr {4 * $rail_strap_width}]
+foreach pair_x [list [expr {$west_x - $slice_halo_x - $strip_pair_pitch}] [expr {$east_x + $slice_halo_x}]] {
+  add_pdn_stripe -grid top -layer M5 -width $rail_strap_width -pitch $strip_pair_pitch \
+    -offset $pair_x -number_of_straps 2
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078

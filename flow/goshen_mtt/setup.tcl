@@ -55,10 +55,10 @@ set pin_tracks   2
 # form the mesh over the whole die. Widths and pitches are for one strap
 # of each net.
 set rail_strap_width 0.216
-set rail_strap_pitch 10.8
+set rail_strap_pitch 5.4
 set mesh_m8_width    1.0
 set mesh_m8_pitch    10.8
-set mesh_m9_width    2.0
+set mesh_m9_width    3.0
 set mesh_m9_pitch    8.64
 
 # M8 and M9 have no resistance in the kit's LEF, which stops the grid
@@ -76,4 +76,8 @@ set supply_volts 0.63
 set signal_layers M2-M7
 set place_density 0.55
 set setup_margin  0
-set scan_chains   0
+
+# Nine chains through the slices, which the top stitches itself after the
+# first placement
+set scan_chains   9
+source flow/goshen_mtt/scan.tcl

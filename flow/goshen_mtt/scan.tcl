@@ -1,0 +1,152 @@
+# ===========================================================================
+# scan.tcl : top scan chains through the slices
+# ===========================================================================
+
+# The top's chains run through the slices, so the top gives placement its
+# own stitching in place of the one by location alone. Chain k (k = 0 to 7) takes scan_in[k],
+# one eighth of the top's clk flops, a lockup latch, then chain k of every
+# slice in the order below, neighbour to neighbour, and leaves by the last
+# slice's scan_out[k]. Chain 8 holds the pclk flops alone and ends in a
+# lockup latch on pclk. Flops with an asynchronous clear (reset
+# synchronisers and port flops) were never swapped and stay out, and no
+# chain ends on a synchroniser's first stage.
+set scan_slice_order {u_slice0 u_slice1 u_slice2 u_slice3 u_slice7 u_slice6 u_slice5 u_slice4}
+set scan_first_stage_pattern {first_stage}
+
+# The net on an instance pin, made under the given name if the pin is open
+proc scan_pin_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Takes an input pin off its net, a tie until now, and onto another
+proc scan_rewire {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# Gives a port the net given in place of its constant one; a tie cell left
+# without a load goes at the end of the stitching
+proc scan_drive_port {port_name net} {
+  set port [[block] findBTerm $port_name]
+  set old [$port getNet]
+  if {$old ne "NULL"} {
+    $port disconnect
+    if {![llength [$old getBTerms]] && [llength [$old getITerms]] <= 1} {
+      foreach iterm [$old getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $port connect $net
+}
+
+# Flops ordered along a strip: up the west half, down the east half
+proc scan_order {flops} {
+  set flops [lsort -integer -index 0 $flops]
+  set half [expr {[llength $flops] / 2}]
+  return [concat \
+    [lsort -integer -increasing -index 1 [lrange $flops 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 1 [lrange $flops $half end]]]
+}
+
+# Chains the flops from the net given, each QN to the next SI, and returns
+# the last flop's QN net
+proc scan_link {order previous chain} {
+  foreach entry $order {
+    set inst [lindex $entry 2]
+    scan_rewire [$inst findITerm SI] $previous
+    set previous [scan_pin_net [$inst findITerm QN] "scan_chain${chain}_[$inst getName]"]
+  }
+  return $previous
+}
+
+# A lockup latch after the last flop, open while its clock is low
+proc scan_lockup {name last_flop data} {
+  set latch [odb::dbInst_create [block] [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
+  lassign [$last_flop getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return [scan_pin_net [$latch findITerm Q] "${name}_q"]
+}
+
+proc stitch_level_chains {} {
+  set block [block]
+  set scan_in scan_in
+  set scan_out scan_out
+
+  # Scan flops by clock domain
+  set pclk_flops [dict create]
+  foreach inst [all_registers -clock pclk -cells] {
+    dict set pclk_flops [[sta::sta_to_db_inst $inst] getName] 1
+  }
+  set core {}
+  set apb {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {[dict exists $pclk_flops [$inst getName]]} {
+      lappend apb [list $x $y $inst]
+    } else {
+      lappend core [list $x $y $inst]
+    }
+  }
+  if {[llength $core] < 8 || ![llength $apb]} {
+    error "scan_stitch: [llength $core] clk and [llength $apb] pclk scan flops"
+  }
+
+  # Chains 0 to 7: the top's segment, a lockup latch, then the slices
+  set core [lsort -integer -index 0 $core]
+  set count [llength $core]
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set strip [lrange $core [expr {$chain * $count / 8}] [expr {($chain + 1) * $count / 8 - 1}]]
+    set order [scan_order $strip]
+    set port [$block findBTerm "$scan_in\[$chain\]"]
+    set previous [$port getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "$scan_in\[$chain\]"]
+      $port connect $previous
+    }
+    set previous [scan_link $order $previous $chain]
+    set previous [scan_lockup "scan_lockup$chain" [lindex $order end 2] $previous]
+    foreach name $::scan_slice_order {
+      set slice [$block findInst $name]
+      scan_rewire [$slice findITerm "$scan_in\[$chain\]"] $previous
+      set previous [scan_pin_net [$slice findITerm "$scan_out\[$chain\]"] "${name}_scan_out$chain"]
+    }
+    scan_drive_port "$scan_out\[$chain\]" $previous
+    puts "scan_stitch: chain $chain holds [llength $order] top flops and [llength $::scan_slice_order] slice chains"
+  }
+
+  # Chain 8: the pclk flops alone. Its last flop is swapped for the last
+  # one that is no synchroniser's first stage.
+  set order [scan_order $apb]
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *$::scan_first_stage_pattern* [[lindex $order $index 2] getName]]} break
+  }
+  if {$index < 0} {
+    error "scan_stitch: every pclk flop is a synchroniser's first stage"
+  }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  set port [$block findBTerm "$scan_in\[8\]"]
+  set previous [$port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "$scan_in\[8\]"]
+    $port connect $previous
+  }
+  set previous [scan_link $order $previous 8]
+  set previous [scan_lockup scan_lockup8 [lindex $order end 2] $previous]
+  scan_drive_port "$scan_out\[8\]" $previous
+  puts "scan_stitch: chain 8 holds [llength $order] pclk flops"
+
+  remove_unread_ties
+}
