@@ -62,9 +62,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Slice grid
 # ---------------------------------------------------------------------------
 # Via stacks from the M8 straps down through M6 and M7 onto each slice's M5
-# supply straps, wherever two of one net cross.
+# supply straps, wherever two of one net cross. The halo keeps the top's
+# own M5 straps as far from a slice as its rows, clear of the slice's M5.
 define_pdn_grid -name slices -macro -cells [list $slice_master] -voltage_domains CORE \
-  -grid_over_boundary
+  -grid_over_boundary -halo [list $slice_halo_x $slice_halo_y $slice_halo_x $slice_halo_y]
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
