@@ -78,7 +78,7 @@ proc pin_zone {iterm columns band_top} {
 # that counts straight wires does not see. Such loads get a buffer at the
 # foot of their channel, held there while cells are placed, so that the
 # placement sees the wire that routing will lay.
-proc buffer_channel_crossings {master_name prefix} {
+proc buffer_channel_crossings {master_name prefix {depth 2.0}} {
   set block [block]
   set master [[ord::get_db] findMaster $master_name]
   set columns [macro_columns]
@@ -112,7 +112,7 @@ proc buffer_channel_crossings {master_name prefix} {
       lassign [gap_range $zone $columns $band_top] left right
       set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
       set x [expr {min(max($x, $left + [dbu 1.0]), $right - [dbu 2.0])}]
-      set y [expr {$band_top - [dbu 2.0]}]
+      set y [expr {$band_top - [dbu $depth]}]
       set name "$prefix$count"
       incr count
       set buffer [odb::dbInst_create $block $master $name]

@@ -25,9 +25,9 @@ if {[info procs stitch_level_chains] ne ""} {
 # and after repair, since each of these moves cells that the last round
 # left in place.
 if {$channel_buffers} {
-  buffer_channel_crossings $channel_buffer channel_buffer
+  buffer_channel_crossings $channel_buffer channel_buffer $channel_buffer_depth
   global_placement -density $place_density
-  buffer_channel_crossings $channel_buffer channel_buffer
+  buffer_channel_crossings $channel_buffer channel_buffer $channel_buffer_depth
 }
 
 # ---------------------------------------------------------------------------
@@ -35,10 +35,10 @@ if {$channel_buffers} {
 # ---------------------------------------------------------------------------
 # Every port that switches gets a buffer of its own.
 buffer_ports
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
 
 if {$channel_buffers} {
-  buffer_channel_crossings $channel_buffer channel_buffer
+  buffer_channel_crossings $channel_buffer channel_buffer $channel_buffer_depth
   release_channel_buffers channel_buffer
 }
 
@@ -61,7 +61,7 @@ repair_design -case_ports
 if {$channel_buffers} {
   # Moves for shorter straight wires would carry cells across the columns.
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-  if {[buffer_channel_crossings $channel_buffer channel_buffer]} {
+  if {[buffer_channel_crossings $channel_buffer channel_buffer $channel_buffer_depth]} {
     release_channel_buffers channel_buffer
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
   }

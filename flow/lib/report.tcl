@@ -80,11 +80,14 @@ proc stage_is_placed {} {
   return 1
 }
 
-# Congestion by a global route that is not kept
+# Congestion by a global route that is not kept. Clock nets ahead of the
+# tree are single nets to every sink and stand for nothing that will be
+# routed, so nets of over 300 pins are left out.
 proc report_congestion {stage} {
   set file $::build_dir/$stage.congestion.rpt
   set_routing_layers -signal $::signal_layers
-  tee -file $file [list global_route -allow_congestion -congestion_report_file $::build_dir/$stage.congestion.drc]
+  tee -file $file [list global_route -allow_congestion -skip_large_fanout_nets 300 \
+    -congestion_report_file $::build_dir/$stage.congestion.drc]
 }
 
 # Static drop of each supply, fed all along the top straps, at the power

@@ -19,6 +19,8 @@ set extra_lefs      {}
 set extra_libs      {}
 set scan_chains     0
 set channel_buffers 0
+set channel_buffer_depth 2.0
+set place_options   {}
 
 source flow/lib/kit.tcl
 source flow/lib/common.tcl
@@ -26,6 +28,11 @@ source flow/lib/report.tcl
 source flow/lib/scan.tcl
 source flow/lib/channels.tcl
 source flow/$level/setup.tcl
+
+# Settings of a trial run, over those of the setup
+if {[info exists ::env(TRIAL_SETTINGS)]} {
+  source $::env(TRIAL_SETTINGS)
+}
 if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
   source $::env(PNR_HOOK)
 }
