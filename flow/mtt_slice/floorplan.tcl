@@ -26,8 +26,9 @@ if {[llength [find_instances fakeram*]] != 9} {
 # macros at the planned utilization. Its height is the tallest column plus
 # the pin band, rounded up to the grid on which rows and M4 tracks meet
 # (2.16 um), and its width follows from the area on the placement and M5
-# track grid (0.432 um). With some 5,000 um2 of cells and 11,539 um2 of
-# macros that gives about 129 x 194 um.
+# track grid (0.432 um). The netlist of 32 contexts holds 3,778 um2 of
+# cells, which with 11,539 um2 of macros at 66% asks for 23,208 um2: a
+# core 194.4 um high (168 + 25, rounded up) and 119.2 um wide.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
