@@ -124,6 +124,12 @@ def read_def(path):
         })
     design["pins"] = pins
 
+    nets = {}
+    for statement in statements(section(text, "NETS")):
+        name = re.match(r"-\s+(\S+)", statement).group(1).replace("\\", "")
+        nets[name] = [(comp.replace("\\", ""), pin) for comp, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
+    design["nets"] = nets
+
     layers = set()
     for name in ("SPECIALNETS", "NETS"):
         try:
@@ -303,6 +309,68 @@ def check(floorplan, placed, settings, sizes, report):
     lockups = sum(1 for c in placed["components"] if c["master"].startswith("DLLx1") and c["name"].startswith("scan_lockup"))
     chains = int(settings.get("scan_chains", "0"))
     report.item(lockups == chains, "lockup latches", "%d for %d chains" % (lockups, chains))
+    results, scan_total, chained = trace_chains(placed, chains)
+    for chain, flops, end in results:
+        report.item(end == "ok", "scan chain %d" % chain, "%d flops, %s" % (flops, end))
+    report.item(chains > 0 and chained == scan_total, "scan flops chained", "%d of %d in a chain" % (chained, scan_total))
+
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+# Each chain runs from scan_in[k] through scan flops, QN to SI, to a lockup
+# latch whose Q drives scan_out[k]; buffers and inverters may stand between.
+def trace_chains(design, chains):
+    masters = {c["name"]: c["master"] for c in design["components"]}
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for pin in pins:
+            net_of[pin] = net
+
+    # Loads and ports that a net reaches through buffers and inverters
+    def reach(net):
+        found, pending, visited = [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current is None or current in visited:
+                continue
+            visited.add(current)
+            for comp, pin in design["nets"][current]:
+                if comp != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(comp, "")):
+                    pending.append(net_of.get((comp, "Y")))
+                else:
+                    found.append((comp, pin))
+        return found
+
+    results = []
+    seen = set()
+    for chain in range(chains):
+        net = net_of.get(("PIN", "scan_in[%d]" % chain))
+        flops = 0
+        end = "no scan_in[%d] net" % chain if net is None else None
+        while end is None:
+            loads = reach(net)
+            scan = [c for c, p in loads if p == "SI" and masters.get(c, "").startswith("SDFH")]
+            latch = [c for c, p in loads if p == "D" and masters.get(c, "").startswith("DLLx1")]
+            if len(scan) == 1 and not latch:
+                flop = scan[0]
+                if flop in seen:
+                    end = "flop %s met twice" % flop
+                    break
+                seen.add(flop)
+                flops += 1
+                net = net_of.get((flop, "QN"))
+                if net is None:
+                    end = "chain broken after %d flops" % flops
+            elif len(latch) == 1 and not scan:
+                out = net_of.get((latch[0], "Q"))
+                ok = out is not None and ("PIN", "scan_out[%d]" % chain) in reach(out)
+                end = "ok" if ok else "latch %s does not drive scan_out[%d]" % (latch[0], chain)
+            else:
+                end = "net %s reaches %d scan inputs and %d latches" % (net, len(scan), len(latch))
+        results.append((chain, flops, end))
+    scan_total = sum(1 for c in design["components"] if c["master"].startswith("SDFH"))
+    return results, scan_total, len(seen)
 
 
 def sizes_row_height(design, sizes):
