@@ -53,7 +53,6 @@ set kit_site       asap7sc7p5t
 set kit_tap_cell   TAPCELL_ASAP7_75t_R
 set kit_tie_high   {TIEHIx1_ASAP7_75t_R H}
 set kit_tie_low    {TIELOx1_ASAP7_75t_R L}
-set kit_fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN and be swapped for
 # SDFH after the floorplan. Scan flops and clock gates are placed by the
