@@ -35,8 +35,8 @@ module mtt_bst_skid
   logic             valid_next;
 
   // bst_ready selects between holding the port, refilling it from the skid
-  // entry and refilling it from the arbiter. Only the clock gates and the
-  // valid flops see it, to keep the input path short.
+  // entry and refilling it from the arbiter. It reaches only the two clock
+  // gates and a few control flops, so the port input path stays short.
   assign load_main = !bst_valid || bst_ready;
   assign load_skid = bst_valid && !bst_ready && !skid_valid;
   assign in_ready  = !skid_valid;
