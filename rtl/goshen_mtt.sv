@@ -48,8 +48,8 @@ module goshen_mtt
   localparam int REQ_LANE_W = REQ_RSVD_LSB + 1;
 
   // Resets
-  // The synchronised core reset clears the port flops at once and every
-  // other register at the next edge.
+  // The synchronised core reset clears the port flops at once and the other
+  // registers at the next edge. The slice receivers leave reset last.
   /* verilator lint_off SYNCASYNCNET */
   logic                                core_rst_n;
   /* verilator lint_on SYNCASYNCNET */
