@@ -72,12 +72,12 @@ set_output_delay {*}$core -min 0   $update_out
 # The chains carry no data in this mode but keep a budget, so that every
 # port stays timed. Each chain ends in a latch of u_slice4 that opens on
 # the falling edge, some 400 um of wire from the pins, and no tester
-# strobes scan_out in this mode, so its budget takes none of the period.
+# strobes scan_out in this mode, so its budget takes only 20 ps.
 set scan_core_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay  {*}$core -max 450 $scan_core_in
 set_input_delay  {*}$core -min 0   $scan_core_in
-set_output_delay {*}$core -max 0   $scan_core_out
+set_output_delay {*}$core -max 20  $scan_core_out
 set_output_delay {*}$core -min 0   $scan_core_out
 
 # ---------------------------------------------------------------------------
