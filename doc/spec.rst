@@ -422,7 +422,7 @@ core domain.
 Address                   Name         Access Domain  Contents
 ========================= ============ ====== ======= ================================================
 0x000                     ID           RO     pclk    0x4D54_5401
-0x004                     STATUS       RO     pclk    [0] core in reset, [1] tables ready,
+0x004                     STATUS       RO     pclk    [0] core in reset, [1] ports open,
                                                       [13:8] CONTEXTS
 0x008                     SCRATCH      RW     pclk    free for software
 0x00C                     CLEAR        WO     core    writing 1 to bit 0 clears every counter
@@ -479,8 +479,8 @@ SCRATCH answer as usual.
 10.2 APB reset alone
 --------------------
 
-While ``presetn`` is low, ``pready``, ``pslverr`` and ``prdata`` are low and
-SCRATCH is cleared. An access to the core that is waiting is dropped by the
+From the first ``pclk`` edge at which ``presetn`` is low, and while it stays
+low, ``pready``, ``pslverr`` and ``prdata`` are low and SCRATCH is cleared. An access to the core that is waiting is dropped by the
 core side. Traffic, tables and counters are not affected.
 
 11 Latency
