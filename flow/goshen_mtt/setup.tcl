@@ -24,8 +24,9 @@ set extra_libs [dict create \
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Slices stand on the grid where sites, M3 and M5 tracks meet (0.432 um in
-# x) and rows and M4 tracks meet (2.16 um in y).
+# Slices stand on the rows and on the grid where sites, M3 and M5 tracks
+# meet (0.432 um in x); the spine is a whole number of the 2.16 um on which
+# rows and M4 tracks meet.
 set column_grid  0.432
 set row_grid     2.16
 set strip_width  15.0
