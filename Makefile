@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME THREADS
 
 include tools/tools.mk
+include tools/sim.mk
 
 BUILD := build
 SLICE := mtt_slice
@@ -34,9 +35,10 @@ LAYOUT_DEPS_$(TOP)  = $(SLICE_VIEWS)
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: FORCE all place synth-slice floorplan-slice place-slice abstract-slice \
-        picture-slice check-slice synth-top floorplan-top place-top picture-top \
-        test-check-floorplan clean-slice clean-top
+.PHONY: FORCE all place ci synth-slice floorplan-slice place-slice abstract-slice \
+        picture-slice synth-top floorplan-top place-top picture-top clean-slice clean-top \
+        check-floorplan check-floorplan-slice check-floorplan-top \
+        check-floorplan-fails check-floorplan-fails-slice check-floorplan-fails-top
 
 all: place abstract-slice
 
@@ -117,22 +119,45 @@ $(BUILD)/%/place.png: $(BUILD)/%/3_place.odb flow/lib/picture.tcl
 	  || { tail -20 $(@D)/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
-# Floorplan check
+# Floorplan checks
 # ---------------------------------------------------------------------------
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(SLICE_DIR)/2_floorplan.def \
-                  --setup flow/$(SLICE)/setup.tcl
+CHECK_SLICE = python3 scripts/check_floorplan.py --floorplan $(SLICE_DIR)/2_floorplan.def \
+              --setup flow/$(SLICE)/setup.tcl
+CHECK_TOP   = python3 scripts/check_top_floorplan.py --lef $(SLICE_DIR)/$(SLICE).lef
 
-check-slice: $(SLICE_DIR)/3_place.odb
-	$(CHECK_FLOORPLAN) --placed $(SLICE_DIR)/3_place.def
+check-floorplan: check-floorplan-slice check-floorplan-top
 
-# The check must fail on a slice with a pin moved to the north edge.
-test-check-floorplan: $(SLICE_DIR)/3_place.odb
+check-floorplan-slice: $(SLICE_DIR)/3_place.odb
+	$(CHECK_SLICE) --placed $(SLICE_DIR)/3_place.def
+
+check-floorplan-top: $(TOP_DIR)/3_place.odb $(SLICE_VIEWS)
+	$(CHECK_TOP) $(TOP_DIR)/3_place.def
+
+# Each check must fail on a bad input: a slice pin moved to the north
+# edge, a south-row slice left unmirrored.
+check-floorplan-fails: check-floorplan-fails-slice check-floorplan-fails-top
+
+check-floorplan-fails-slice: $(SLICE_DIR)/3_place.odb
 	@mkdir -p $(SLICE_DIR)/cases
 	python3 tests/cases/pin_north.py $(SLICE_DIR)/3_place.def $(SLICE_DIR)/cases/pin_north.def
-	@if $(CHECK_FLOORPLAN) --placed $(SLICE_DIR)/cases/pin_north.def > $(SLICE_DIR)/cases/pin_north.log; then \
+	@if $(CHECK_SLICE) --placed $(SLICE_DIR)/cases/pin_north.def > $(SLICE_DIR)/cases/pin_north.log; then \
 	  echo "check passed a pin on the north edge"; exit 1; fi
 	@grep '^FAIL pins on south edge' $(SLICE_DIR)/cases/pin_north.log
 	@echo "check failed on the moved pin, as it must"
+
+check-floorplan-fails-top: $(TOP_DIR)/3_place.odb $(SLICE_VIEWS)
+	@mkdir -p $(TOP_DIR)/cases
+	python3 tests/cases/top_slice_turned.py $(TOP_DIR)/3_place.def $(TOP_DIR)/cases/slice_turned.def
+	@if $(CHECK_TOP) $(TOP_DIR)/cases/slice_turned.def > $(TOP_DIR)/cases/slice_turned.log; then \
+	  echo "check passed an unmirrored south-row slice"; exit 1; fi
+	@grep '^FAIL  orientations' $(TOP_DIR)/cases/slice_turned.log
+	@echo "check failed on the turned slice, as it must"
+
+# ---------------------------------------------------------------------------
+# Landing checks
+# ---------------------------------------------------------------------------
+ci:
+	bash scripts/ci.sh
 
 # ---------------------------------------------------------------------------
 # Named targets
