@@ -60,10 +60,9 @@ foreach {orient macros} $columns {
 set core_height [expr {ceil(($column_height + $pin_band) / $row_grid) * $row_grid}]
 set core_width [expr {round($core_area / $core_height / $column_grid) * $column_grid}]
 
-# The channels share the width left by the macros, the two that face
-# macro pins on both sides or many pins getting more. Where the narrowest
+# The channels share the width left by the macros. Where the narrowest
 # would come under the least width, the core grows taller instead.
-set shares {0.8 1.0 1.2}
+set shares $channel_shares
 set share_sum [tcl::mathop::+ {*}$shares]
 set least_spare [expr {$min_channel * $share_sum / [tcl::mathfunc::min {*}$shares]}]
 set least_width [expr {ceil(($macro_width + $least_spare) / $column_grid) * $column_grid}]

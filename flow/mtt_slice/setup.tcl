@@ -14,6 +14,10 @@ set sdc_files {
 set utilization     0.66
 set pin_band        25.0
 set min_channel     8.0
+
+# Shares of the west, middle and east channels: the east one faces the
+# validity banks' 1,046 pins on 94 um, the densest edge.
+set channel_shares  {0.9 0.95 1.15}
 set row_grid        2.16
 set column_grid     0.432
 set pin_margin      2.16
