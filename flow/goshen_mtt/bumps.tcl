@@ -4,13 +4,14 @@
 
 # The bumps form an area array grown outward from the die centre, ring by
 # ring, VDD and VSS alternating like a chessboard so that each bump's four
-# neighbours are of the other rail. The pitch of 40 um is that of
-# fine-pitch micro-bumps, and gives each rail a bump every 57 um on the
-# diagonal, near the 50 um at which an M8 and M9 mesh of this kind drops
-# about 1.3% at 1.6 W/mm2. Each pad is half the pitch wide, which leaves
-# room between pads for the assembly and covers two or three M9 straps of
-# its rail. Sign-off takes the feed points where those straps run under
-# the pad, three on each strap.
+# neighbours are of the other rail. The pitch of 36 um lies within the
+# range of fine-pitch micro-bumps and gives each rail a bump every 51 um on
+# the diagonal, the spacing at which an M8 and M9 mesh of this kind drops
+# about 1.3% at 1.6 W/mm2; at 40 um the west end of the spine, the densest
+# part of the top and the furthest from a bump, came near the top's 2.0%.
+# Each pad is half the pitch wide, which leaves room between pads for the
+# assembly and covers two M9 straps of its rail. Sign-off takes the feed
+# points where those straps run under the pad, three on each strap.
 #
 # Written to the stage's folder, a run at a time:
 #   bumps.csv            one line a bump: name, net, centre and pad

@@ -67,8 +67,8 @@ set mesh_m9_pitch    8.64
 set mesh_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # Bumps: an area array from the die centre, VDD and VSS alternating
-set bump_pitch 40.0
-set bump_pad   20.0
+set bump_pitch 36.0
+set bump_pad   18.0
 set supply_volts 0.63
 
 # ---------------------------------------------------------------------------
