@@ -43,6 +43,57 @@ output_ns = [0.0, 0.65]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
+# Scan ports in the functional mode, where scan_en holds them off the flops'
+# data path; timed as the other ports so that no path is left open.
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 0.60]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.20]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Shift mode, clk at 10 ns: the functional budgets stand, and the scan
+# chain ends get 3 ns each side for the hops between slices and the top.
+[[timing.port]]
+name     = ["rst_n", "req_valid", "req_data", "req_src", "upd_valid", "upd_data", "bst_ready"]
+modes    = ["shift"]
+input_ns = [0.0, 0.60]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name      = ["req_ready", "upd_ready", "bst_valid", "bst_data", "bst_dst", "tables_ready", "evt_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.65]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["shift"]
+input_ns = [0.0, 3.0]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Clock pin, driven as the other ports
+[[timing.port]]
+name   = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
