@@ -13,10 +13,13 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ---------------------------------------------------------------------------
 # Derates
 # ---------------------------------------------------------------------------
-# The slices are timed by their own SS and FF views, so they take the same
-# 5% as the top's cells. Their SRAMs are derated inside those views.
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
+
+# Sign-off counts each hardened slice among the macros that have only a
+# typical view, so the slices take 10% as the SRAMs inside them do.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */mtt_slice]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */mtt_slice]
 
 # ---------------------------------------------------------------------------
 # Mode
