@@ -25,7 +25,7 @@ rtl_sources = $(shell test -f $(1) && python3 scripts/rtl_files.py $(1))
 FLOW_LIB = $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 # The slice abstract stands for every slice of the top.
-SLICE_VIEWS = $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib $(SLICE_DIR)/$(SLICE)_ff.lib
+SLICE_VIEWS = $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib $(SLICE_DIR)/$(SLICE)_tt.lib $(SLICE_DIR)/$(SLICE)_ff.lib
 ABSTRACT_FROM = 3_place
 
 SYNTH_BOXES_$(TOP)  = $(SLICE)
@@ -107,6 +107,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.inputs.sha
 $(SLICE_VIEWS) &: $(SLICE_DIR)/abstract.inputs.sha
 	$(call run_stage,abstract,VIEW=lef FROM_STAGE=$(ABSTRACT_FROM),_lef)
 	$(call run_stage,abstract,VIEW=ss FROM_STAGE=$(ABSTRACT_FROM),_ss)
+	$(call run_stage,abstract,VIEW=tt FROM_STAGE=$(ABSTRACT_FROM),_tt)
 	$(call run_stage,abstract,VIEW=ff FROM_STAGE=$(ABSTRACT_FROM),_ff)
 
 # ---------------------------------------------------------------------------

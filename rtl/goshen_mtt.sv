@@ -83,13 +83,13 @@ module goshen_mtt
 
   // Burst crossbar
   logic [SLICES-1:0]                   bst_head_valid;
-  logic [SLICES-1:0][BST_W-1:0]        bst_head_data;
+  logic [SLICES-1:0][BST_LANE_W-1:0]   bst_head_data;
   logic [SLICES-1:0][2:0]              bst_head_dst;
   logic [ENGINES-1:0][SLICES-1:0]      bst_grant;
   logic [SLICES-1:0]                   bst_pop;
   logic [ENGINES-1:0]                  bst_out_valid;
   logic [ENGINES-1:0]                  bst_out_ready;
-  logic [ENGINES-1:0][BST_W-1:0]       bst_out_data;
+  logic [ENGINES-1:0][BST_LANE_W-1:0]  bst_out_data;
   logic [ENGINES-1:0]                  delivered;
   logic [ENGINES-1:0][2:0]             delivered_slice;
 
@@ -208,14 +208,14 @@ module goshen_mtt
     mtt_landing_fifo #(
       .DEPTH (BST_CREDITS),
       .TAG_W (3),
-      .WIDTH (BST_W)
+      .WIDTH (BST_LANE_W)
     ) u_fifo (
       .clk        (clk),
       .rst_n      (receive_rst_n),
       .scan_en    (scan_en),
       .lane_valid (slice_bst_valid[s]),
       .lane_tag   (slice_bst_dst[s]),
-      .lane_data  (slice_bst_data[s]),
+      .lane_data  (slice_bst_data[s][BST_LANE_W-1:0]),
       .head_valid (bst_head_valid[s]),
       .head_tag   (bst_head_dst[s]),
       .head_data  (bst_head_data[s]),
@@ -257,10 +257,13 @@ module goshen_mtt
       .in_data         (bst_out_data[e]),
       .bst_valid       (bst_valid[e]),
       .bst_ready       (bst_ready[e]),
-      .bst_data        (bst_data[BST_W*e +: BST_W]),
+      .bst_data        (bst_data[BST_W*e +: BST_LANE_W]),
       .delivered       (delivered[e]),
       .delivered_slice (delivered_slice[e])
     );
+
+    // Reserved burst bits are zero, so the lanes do not carry them
+    assign bst_data[BST_W*e+BST_LANE_W +: BST_W-BST_LANE_W] = '0;
   end
 
   // ===========================================================================

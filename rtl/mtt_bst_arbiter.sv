@@ -13,13 +13,13 @@ module mtt_bst_arbiter
   // Landing FIFO heads
   input  logic [SLICES-1:0]            head_valid,
   input  logic [SLICES-1:0][2:0]       head_dst,
-  input  logic [SLICES-1:0][BST_W-1:0] head_data,
+  input  logic [SLICES-1:0][BST_LANE_W-1:0] head_data,
   output logic [SLICES-1:0]            grant,
 
   // Output skid buffer
   input  logic                         out_ready,
   output logic                         out_valid,
-  output logic [BST_W-1:0]             out_data
+  output logic [BST_LANE_W-1:0]        out_data
 );
 
   logic [SLICES-1:0] request;
@@ -45,7 +45,7 @@ module mtt_bst_arbiter
     out_valid = grant != '0;
     out_data  = '0;
     for (int s = 0; s < SLICES; s++) begin
-      out_data = out_data | (head_data[s] & {BST_W{grant[s]}});
+      out_data = out_data | (head_data[s] & {BST_LANE_W{grant[s]}});
     end
   end
 

@@ -14,12 +14,12 @@ module mtt_bst_skid
   // From the arbiter
   input  logic             in_valid,
   output logic             in_ready,
-  input  logic [BST_W-1:0] in_data,
+  input  logic [BST_LANE_W-1:0] in_data,
 
   // Burst port
   output logic             bst_valid,
   input  logic             bst_ready,
-  output logic [BST_W-1:0] bst_data,
+  output logic [BST_LANE_W-1:0] bst_data,
 
   // Delivery, registered
   output logic             delivered,
@@ -27,7 +27,7 @@ module mtt_bst_skid
 );
 
   logic             skid_valid;
-  logic [BST_W-1:0] skid_data;
+  logic [BST_LANE_W-1:0] skid_data;
   logic             load_main;
   logic             load_skid;
   logic             main_clock;

@@ -35,6 +35,7 @@ package mtt_pkg;
   localparam int BST_WRITE_BIT  = 75;
   localparam int BST_SLICE_LSB  = 76;
   localparam int BST_POS_LSB    = 79;
+  localparam int BST_LANE_W     = BST_POS_LSB + 16;
 
   // Update fields
   localparam int UPD_SLICE_LSB  = 0;
