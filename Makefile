@@ -79,7 +79,7 @@ $(SLICE_DIR)/abstract.inputs.sha: $(SLICE_DIR)/$(ABSTRACT_FROM).odb $(FLOW_LIB) 
 # One layout stage in a session of its own: stage, settings, log suffix
 define run_stage
 	@start=$$(date +%s); \
-	LEVEL=$(notdir $(@D)) STAGE=$(1) $(2) $(PNR) flow/lib/run.tcl > $(@D)/$(1)$(3).log 2>&1 \
+	LEVEL=$(notdir $(@D)) BUILD_DIR=$(@D) STAGE=$(1) $(2) $(PNR) flow/lib/run.tcl > $(@D)/$(1)$(3).log 2>&1 \
 	  || { tail -20 $(@D)/$(1)$(3).log; exit 1; }; \
 	echo "$(notdir $(@D)) $(1)$(3): $$(( $$(date +%s) - start )) s"
 endef
