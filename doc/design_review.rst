@@ -112,7 +112,7 @@ top-level testbench (``+test=NAME``) or flow runs recorded in runs/.
        parity, to every row before its ports open. Parity is checked only on
        runs below the count. Section 10.1 states that a core reset clears the
        tables.
-     - ``parity`` (count 1 with runs 9 to 11 never written, random memory
+     - ``powerup`` (count 1 with runs 9 to 11 never written, random memory
        start), ``core_reset`` (entry written before the reset misses after
        it)
    * - R-12
@@ -134,7 +134,7 @@ top-level testbench (``+test=NAME``) or flow runs recorded in runs/.
      - Each run word has an all-valid flag and a bitmap row. A run that is
        not all valid uses one bit for each 4 KB host page, 255 to a row, from
        its bitmap row on (section 5.5).
-     - ``bitmap`` (page 300 of a 2 MB run invalid, row crossing)
+     - ``validity`` (page 300 of a 2 MB run invalid, row crossing)
    * - R-14
      - An accepted update could not be known to have taken effect. A burst
        made before an invalidation could wait in a landing FIFO behind a
