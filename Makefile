@@ -35,7 +35,7 @@ LAYOUT_DEPS_$(TOP)  = $(SLICE_VIEWS)
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: FORCE all place ci synth-slice floorplan-slice place-slice abstract-slice \
+.PHONY: FORCE all place ci synth-slice floorplan-slice place-slice cts-slice abstract-slice \
         picture-slice synth-top floorplan-top place-top picture-top clean-slice clean-top \
         check-floorplan check-floorplan-slice check-floorplan-top \
         check-floorplan-fails check-floorplan-fails-slice check-floorplan-fails-top
@@ -72,6 +72,12 @@ $(BUILD)/%/place.inputs.sha: $(BUILD)/%/2_floorplan.odb $(FLOW_LIB) \
                              $(TOOL_FILES) FORCE
 	$(call write_hash,$(PNR))
 
+$(BUILD)/%/cts.inputs.sha: $(BUILD)/%/3_place.odb $(FLOW_LIB) \
+                           $$(wildcard flow/$$*/setup.tcl flow/$$*/clock.tcl flow/$$*/eco.tcl) \
+                           $$(wildcard constraints/$$*.*.sdc) $$(LAYOUT_DEPS_$$*) \
+                           $(TOOL_FILES) FORCE
+	$(call write_hash,$(PNR))
+
 $(SLICE_DIR)/abstract.inputs.sha: $(SLICE_DIR)/$(ABSTRACT_FROM).odb $(FLOW_LIB) flow/$(SLICE)/setup.tcl \
                                   $(wildcard constraints/$(SLICE).*.sdc) $(TOOL_FILES) FORCE
 	$(call write_hash,$(PNR) $(ABSTRACT_FROM))
@@ -99,6 +105,9 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.inputs.sha
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/place.inputs.sha
 	$(call run_stage,place)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.inputs.sha
+	$(call run_stage,cts)
 
 # ---------------------------------------------------------------------------
 # Slice abstract
@@ -166,6 +175,7 @@ ci:
 synth-slice:     $(SLICE_DIR)/1_synth.v
 floorplan-slice: $(SLICE_DIR)/2_floorplan.odb
 place-slice:     $(SLICE_DIR)/3_place.odb
+cts-slice:       $(SLICE_DIR)/4_cts.odb
 abstract-slice:  $(SLICE_VIEWS)
 picture-slice:   $(SLICE_DIR)/place.png
 

@@ -38,12 +38,37 @@ proc load_netlist {{corner ss}} {
 
 proc load_stage {stage {corner ss}} {
   read_db $::build_dir/$stage.odb
-  read_timing_views $corner
+  if {$corner eq "both"} {
+    read_repair_views
+  } else {
+    read_timing_views $corner
+  }
   read_constraints
 }
 
+# Setup at SS and hold at FF in one session, for the repairs behind the
+# clock tree. Corner names follow the flow's CORNERS.
+proc read_repair_views {} {
+  define_corners slow fast
+  foreach {corner view} {slow ss fast ff} {
+    set libs [kit_libs [string toupper $view]]
+    if {[dict exists $::extra_libs $view]} {
+      lappend libs {*}[dict get $::extra_libs $view]
+    }
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use $::kit_dont_use
+}
+
+# Behind the tree the SDC counts port budgets from the mean clock arrival,
+# which it finds only with clock_tree_built set and clocks propagated.
 proc read_constraints {{mode func}} {
   read_sdc [dict get $::sdc_files $mode]
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {stage} {

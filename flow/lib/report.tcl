@@ -37,7 +37,9 @@ proc core_figures {} {
   return [dict create core $core_area macros $macro_area taps $tap_area]
 }
 
-proc report_stage {stage} {
+# Parasitics: placement or global_routing estimates, or none where the
+# stage has read or extracted its own.
+proc report_stage {stage {parasitics placement}} {
   set file $::build_dir/$stage.rpt
   set counts [cell_counts]
   set figures [core_figures]
@@ -56,19 +58,129 @@ proc report_stage {stage} {
     lappend lines [format "cells_%-8s %d (%.1f %%)" $vt [dict get $counts $vt] \
       [expr {$all ? 100.0 * [dict get $counts $vt] / $all : 0}]]
   }
+  set hold_files {}
+  foreach path [lsort [glob -nocomplain $::build_dir/*.hold_cells]] {
+    if {[string index [file tail $path] 0] <= [string index $stage 0]} {
+      lappend hold_files $path
+    }
+  }
+  if {[llength $hold_files]} {
+    lassign [hold_cell_figures $hold_files] count area
+    lappend lines [format "hold_cells     %d, %.1f um2 (%.2f %% of cell area)" $count $area \
+      [expr {100.0 * $area / [dict get $counts area]}]]
+  }
   set handle [open $file w]
   puts $handle [join $lines "\n"]
   close $handle
   puts [join $lines "\n"]
 
-  if {[[block] getInsts] ne "" && [stage_is_placed]} {
-    estimate_parasitics -placement
+  if {$parasitics ne "none" && [[block] getInsts] ne "" && [stage_is_placed]} {
+    estimate_parasitics -$parasitics
   }
   tee -file $file -append { report_worst_slack -max -digits 1 }
   tee -file $file -append { report_tns -digits 1 }
+  if {$::clock_tree_built} {
+    tee -file $file -append { report_worst_slack -min -digits 1 }
+    tee -file $file -append { report_tns -min -digits 1 }
+  }
   tee -file $file -append -quiet { report_check_types -max_slew -max_capacitance -max_fanout }
   tee -file $file -append -quiet { report_checks -path_delay max -group_path_count 30 -format end -digits 1 }
   tee -file $file -append -quiet { report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 }
+}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Early and late arrival of the rising edge at each flop's clock pin, by
+# corner (scene), in the way the SDC's helper reads them
+proc flop_clock_arrivals {scene} {
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro]} continue
+    if {![regexp {^(SDF|DFF)} [[$inst cell] name]]} continue
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      dict set found [get_full_name $pin] [list $early $late]
+    }
+  }
+  return $found
+}
+
+# Insertion at the flops (late edge) and its spread, each memory's clock
+# pin against their mean, and the tree's own skew report
+proc report_clock_tree {name} {
+  set file $::build_dir/$name.rpt
+  set lines {}
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set arrivals [flop_clock_arrivals $corner]
+    set lates [lmap {pin times} $arrivals { lindex $times 1 }]
+    set earlies [lmap {pin times} $arrivals { lindex $times 0 }]
+    if {![llength $lates]} {
+      error "report_clock_tree: no flop clock arrival read at $corner"
+    }
+    set low [tcl::mathfunc::min {*}$lates]
+    set high [tcl::mathfunc::max {*}$lates]
+    set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+    lappend lines [format "%-6s flops %5d  insertion min %6.1f mean %6.1f max %6.1f ps  spread %5.1f ps  early min %6.1f" \
+      $corner [llength $lates] $low $mean $high [expr {$high - $low}] [tcl::mathfunc::min {*}$earlies]]
+    foreach inst [find_instances $::tree_macros] {
+      set pin [get_pins [$inst getName]/$::tree_macro_pin]
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        lappend lines [format "%-6s   %-28s clock %6.1f ps, %+6.1f from the flops' mean" \
+          $corner [$inst getName] $late [expr {$late - $mean}]]
+      }
+    }
+  }
+  set handle [open $file w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts [join $lines "\n"]
+  tee -file $file -append { report_clock_skew -digits 1 }
+  tee -file $file -append { report_clock_skew -hold -digits 1 }
+}
+
+# ---------------------------------------------------------------------------
+# Hold cells
+# ---------------------------------------------------------------------------
+# Buffers that hold repair added, by name, so that later stages can count
+# what is left of them
+proc write_hold_cells {before file} {
+  set old [dict create]
+  foreach name $before { dict set old $name 1 }
+  set names {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $old [$inst getName]]} continue
+    if {[regexp {^(BUF|HB)} [$master getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set handle [open $file w]
+  puts $handle [join $names "\n"]
+  close $handle
+  puts "hold repair: [llength $names] cells added"
+}
+
+proc hold_cell_figures {files} {
+  set names {}
+  foreach file $files {
+    set handle [open $file]
+    lappend names {*}[split [string trim [read $handle]] "\n"]
+    close $handle
+  }
+  set count 0
+  set area 0.0
+  foreach name $names {
+    set inst [[block] findInst $name]
+    if {$name eq "" || $inst eq "NULL"} continue
+    set master [$inst getMaster]
+    incr count
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return [list $count $area]
 }
 
 proc stage_is_placed {} {

@@ -21,12 +21,30 @@ set scan_chains     0
 set channel_buffers 0
 set channel_buffer_depth 2.0
 set place_options   {}
+set clock_tree_built 0
+
+# Clock tree and repair behind it; tree_macros names the masters whose
+# clock pins hang on the register tree.
+set tree_macros       {}
+set tree_macro_pin    clk
+set tree_macro_buffer BUFx4_ASAP7_75t_R
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew    30
+set hold_margin       5
+set hold_cells        {}
+
+# Routing
+set route_layer_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set route_options {}
 
 source flow/lib/kit.tcl
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
 source flow/lib/channels.tcl
+source flow/lib/clock.tcl
 source flow/$level/setup.tcl
 
 # Settings of a trial run, over those of the setup
@@ -56,6 +74,28 @@ switch $stage {
     report_stage 3_place
     report_congestion 3_place
     report_supply_drop 3_place
+  }
+  cts {
+    load_stage 3_place both
+    set_wire_parasitics
+    source flow/lib/cts.tcl
+    source flow/$level/eco.tcl
+    save_stage 4_cts
+    report_stage 4_cts
+  }
+  route {
+    set clock_tree_built 1
+    load_stage 4_cts both
+    set_wire_parasitics
+    source flow/$level/clock.tcl
+    source flow/lib/route.tcl
+    save_stage 5_route
+    report_stage 5_route global_routing
+  }
+  final {
+    set clock_tree_built 1
+    load_stage 5_route both
+    source flow/lib/final.tcl
   }
   abstract {
     source flow/lib/abstract.tcl

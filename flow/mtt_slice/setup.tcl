@@ -44,3 +44,24 @@ set setup_margin    0
 set scan_chains     8
 set channel_buffers 1
 set channel_buffer  BUFx4_ASAP7_75t_R
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# BUFx12 at the root. The top balances its own tree to the slice's
+# insertion, so the bound on skew is kept well inside the 60 ps that a
+# slice may have. The memories hang on the register tree.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew    30
+set tree_macros       fakeram*
+set tree_macro_pin    clk
+set tree_macro_buffer BUFx8_ASAP7_75t_L
+
+# Hold inside a block reads 4 to 6 ps worse in flat timing at the top.
+set hold_margin       6
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+set route_layer_adjustment 0.25
