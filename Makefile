@@ -8,6 +8,7 @@ export FLOW_HOME THREADS
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/eqcheck.mk
 
 BUILD := build
 SLICE := mtt_slice
