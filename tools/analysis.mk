@@ -1,0 +1,200 @@
+# ===========================================================================
+# analysis.mk : flat timing, clock, cell share and scan shift checks
+# ===========================================================================
+
+# Included anywhere, this file leaves the default goal as it was.
+ANALYSIS_GOAL := $(.DEFAULT_GOAL)
+
+FLOW_HOME        ?= /opt/orfs/flow
+ANALYSIS_DIR      = build/analysis
+ANALYSIS_THREADS ?= 4
+ANALYSIS_PNR      = laypnr -threads $(ANALYSIS_THREADS) -no_splash -exit
+ANALYSIS_SECONDS ?= 900
+
+# Inputs of each level are found anew on every call: sign-off's extracted
+# parasitics first, then the flow's, then the latest placed stage with an
+# estimate of its own. Nothing is looked up unless a target here needs it.
+analysis_input = $(shell python3 scripts/analysis_inputs.py $(1) $(2) --corner $(3))
+
+SLICE_NETLIST = $(call analysis_input,mtt_slice,netlist,ss)
+TOP_NETLIST   = $(call analysis_input,goshen_mtt,netlist,ss)
+SLICE_SPEF    = $(call analysis_input,mtt_slice,spef,$(1))
+TOP_SPEF      = $(call analysis_input,goshen_mtt,spef,$(1))
+CLOCK_TREES   = $(if $(filter 11,$(call analysis_input,mtt_slice,tree,ss)$(call analysis_input,goshen_mtt,tree,ss)),1,0)
+
+.SECONDEXPANSION:
+.PHONY: analysis analysis-fails analysis-inputs flat-timing clock-figures cell-shares \
+        scan-shift scan-shift-slice scan-shift-top flat-timing-fails clock-figures-fails \
+        cell-shares-fails scan-shift-fails
+
+analysis: flat-timing clock-figures cell-shares scan-shift
+
+analysis-fails: flat-timing-fails clock-figures-fails cell-shares-fails scan-shift-fails
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+# The layout's files are never prerequisites here, so that no check can
+# start a layout stage. Their names, sizes and times stand in a list that
+# is rewritten only when one of them changes, and every result depends on
+# that list.
+$(ANALYSIS_DIR)/inputs.txt: FORCE
+	@mkdir -p $(@D)
+	@for level in mtt_slice goshen_mtt; do for corner in ss ff; do \
+	  python3 scripts/analysis_inputs.py $$level summary --corner $$corner || exit 1; \
+	  python3 scripts/analysis_inputs.py $$level stamp --corner $$corner || exit 1; \
+	done; done > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+analysis-inputs: $(ANALYSIS_DIR)/inputs.txt
+	@grep -v ':[0-9]*:[0-9]*' $<
+
+# Estimated parasitics of a level's latest placed stage
+$(ANALYSIS_DIR)/%.spef: $(ANALYSIS_DIR)/inputs.txt scripts/estimate_spef.tcl flow/lib/kit.tcl
+	@mkdir -p $(@D)
+	@test -f build/$*.odb || { echo "no database build/$*.odb"; exit 1; }
+	STAGE_DB=build/$*.odb SPEF=$@ $(ANALYSIS_PNR) scripts/estimate_spef.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------------
+# One session a mode and corner: setup and hold at SS, hold at FF.
+FLAT_DIR  = $(ANALYSIS_DIR)/flat
+FLAT_RUNS = func_ss func_ff shift_ss shift_ff
+flat_mode   = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+# Arguments: script, run (mode_corner), output folder, extra settings
+define flat_session
+	@mkdir -p $(3)
+	@start=$$(date +%s); \
+	MODE=$(call flat_mode,$(2)) CORNER=$(call flat_corner,$(2)) OUT_DIR=$(3) TREE=$(CLOCK_TREES) \
+	TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
+	TOP_SPEF=$(call TOP_SPEF,$(call flat_corner,$(2))) SLICE_SPEF=$(call SLICE_SPEF,$(call flat_corner,$(2))) $(4) \
+	  timeout $(ANALYSIS_SECONDS) $(ANALYSIS_PNR) $(1) > $(3)/$(notdir $(basename $(1))).log 2>&1 \
+	  || { tail -20 $(3)/$(notdir $(basename $(1))).log; exit 1; }; \
+	echo "$(notdir $(basename $(1))) $(2): $$(( $$(date +%s) - start )) s"
+endef
+
+# Only parasitics estimated here are made by a rule.
+estimated = $(filter $(ANALYSIS_DIR)/%,$(call TOP_SPEF,$(1)) $(call SLICE_SPEF,$(1)))
+
+FLAT_DEPS = $(ANALYSIS_DIR)/inputs.txt $$(call estimated,$$(call flat_corner,$$*)) \
+            scripts/flat_load.tcl flow/lib/kit.tcl constraints/goshen_mtt.$$(call flat_mode,$$*).sdc
+
+$(FLAT_DIR)/%/flat_timing.txt: $(FLAT_DEPS) scripts/flat_timing.tcl
+	$(call flat_session,scripts/flat_timing.tcl,$*,$(@D))
+
+flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%/flat_timing.txt)
+	python3 scripts/check_flat_timing.py $^
+
+# ---------------------------------------------------------------------------
+# Clock figures
+# ---------------------------------------------------------------------------
+CLOCK_DIR = $(ANALYSIS_DIR)/clock
+
+$(CLOCK_DIR)/%/clock_arrivals.txt: $(FLAT_DEPS) scripts/clock_figures.tcl
+	$(call flat_session,scripts/clock_figures.tcl,$*,$(@D))
+
+clock-figures: $(CLOCK_DIR)/func_ss/clock_arrivals.txt $(CLOCK_DIR)/func_ff/clock_arrivals.txt
+	python3 scripts/check_clock_figures.py $^
+
+# ---------------------------------------------------------------------------
+# Cell shares
+# ---------------------------------------------------------------------------
+KIT_CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+cell_shares = python3 scripts/cell_shares.py --level $(1) --netlist $(2) --lef $(KIT_CELL_LEFS) \
+              $(if $(wildcard build/$(1)/4_cts.hold_cells),--hold-list build/$(1)/4_cts.hold_cells)
+
+cell-shares: $(ANALYSIS_DIR)/inputs.txt
+	@status=0; \
+	$(call cell_shares,mtt_slice,$(SLICE_NETLIST)) || status=1; \
+	$(call cell_shares,goshen_mtt,$(TOP_NETLIST)) || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+SCAN_DIR    = $(ANALYSIS_DIR)/scan
+SIM_CELLS   = $(ANALYSIS_DIR)/sim/cells.v
+KIT_MODELS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_MACROS  = tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv
+SCAN_SIM    = poppy sim --threads $(ANALYSIS_THREADS) --build-threads $(ANALYSIS_THREADS) --seed 1 \
+              --timescale 1ns/1ps -nospecify -v $(abspath $(SIM_CELLS)) $(abspath $(SIM_MACROS))
+
+$(SIM_CELLS): scripts/sim_cells.py
+	python3 scripts/sim_cells.py $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	  $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_OA_RVT_TT_201020.v \
+	  $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(KIT_MODELS)/empty.v -o $@
+
+# Arguments: level, netlists, folder. The trace writes the bench; the
+# simulator exits 1 on a chain that delivers a wrong bit, and any other
+# non-zero code means the run did not finish.
+scan_shift = mkdir -p $(3) && \
+	python3 scripts/scan_chains.py --level $(1) --netlist $(2) --bench $(3)/scan_shift_tb.sv > $(3)/trace.txt; \
+	status=$$?; cat $(3)/trace.txt; test $$status -eq 0 || exit 1; \
+	start=$$(date +%s); \
+	( cd $(3) && timeout $(ANALYSIS_SECONDS) $(SCAN_SIM) $(abspath $(2)) scan_shift_tb.sv --top scan_shift_tb ) \
+	  > $(3)/sim.log 2>&1; \
+	status=$$?; \
+	grep '^scan shift' $(3)/sim.log; \
+	echo "$(1) scan shift: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -q '^scan shift: PASS' $(3)/sim.log
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(SIM_CELLS) $(ANALYSIS_DIR)/inputs.txt
+	@$(call scan_shift,mtt_slice,$(SLICE_NETLIST),$(SCAN_DIR)/mtt_slice)
+
+scan-shift-top: $(SIM_CELLS) $(ANALYSIS_DIR)/inputs.txt
+	@$(call scan_shift,goshen_mtt,$(TOP_NETLIST) $(SLICE_NETLIST),$(SCAN_DIR)/goshen_mtt)
+
+# ---------------------------------------------------------------------------
+# Failing cases
+# ---------------------------------------------------------------------------
+# Each check must fail on its bad input: a 600 ps clock, a slice clocked
+# four buffers late, a slice with too many hold and SLVT cells, a scan
+# flop whose enable is tied low.
+CASES_DIR = $(ANALYSIS_DIR)/cases
+
+# Arguments: command, log, line that the failure must print
+define expect_failure
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "check passed its bad input"; exit 1; fi
+	@cat $(2)
+	@grep -q '$(3)' $(2) || { echo "check failed, but not with '$(3)'"; exit 1; }
+endef
+
+flat-timing-fails: $(ANALYSIS_DIR)/inputs.txt $$(call estimated,ss)
+	@mkdir -p $(CASES_DIR)/flat
+	python3 tests/cases/flat_short_period.py constraints/goshen_mtt.func.sdc $(CASES_DIR)/flat/short_period.sdc
+	$(call flat_session,scripts/flat_timing.tcl,func_ss,$(CASES_DIR)/flat,SDC=$(CASES_DIR)/flat/short_period.sdc)
+	$(call expect_failure,python3 scripts/check_flat_timing.py $(CASES_DIR)/flat/flat_timing.txt,$(CASES_DIR)/flat/check.log,^FAIL flat_timing_func_ss_setup)
+	@echo "flat timing failed on the short period, as it must"
+
+CLOCK_CASE_NETLIST = $(CASES_DIR)/clock/goshen_mtt_late_tap.v
+
+clock-figures-fails: $(ANALYSIS_DIR)/inputs.txt $$(call estimated,ss) $$(call estimated,ff)
+	@mkdir -p $(CASES_DIR)/clock
+	python3 tests/cases/clock_tap_late.py $(TOP_NETLIST) $(CLOCK_CASE_NETLIST)
+	$(call flat_session,scripts/clock_figures.tcl,func_ss,$(CASES_DIR)/clock/ss,TOP_NETLIST=$(CLOCK_CASE_NETLIST))
+	$(call flat_session,scripts/clock_figures.tcl,func_ff,$(CASES_DIR)/clock/ff,TOP_NETLIST=$(CLOCK_CASE_NETLIST))
+	$(call expect_failure,python3 scripts/check_clock_figures.py $(CASES_DIR)/clock/ss/clock_arrivals.txt \
+	  $(CASES_DIR)/clock/ff/clock_arrivals.txt,$(CASES_DIR)/clock/check.log,^FAIL clock_taps_ff)
+	@echo "clock figures failed on the late slice clock, as they must"
+
+cell-shares-fails: $(ANALYSIS_DIR)/inputs.txt
+	@mkdir -p $(CASES_DIR)/cells
+	python3 tests/cases/cell_shares_heavy.py $(SLICE_NETLIST) $(CASES_DIR)/cells/mtt_slice_heavy.v
+	$(call expect_failure,$(call cell_shares,mtt_slice,$(CASES_DIR)/cells/mtt_slice_heavy.v),$(CASES_DIR)/cells/check.log,^FAIL cell_shares_mtt_slice_hold)
+	@grep -q '^FAIL cell_shares_mtt_slice_slvt' $(CASES_DIR)/cells/check.log || { echo "no SLVT failure"; exit 1; }
+	@echo "cell shares failed on the heavy slice, as they must"
+
+scan-shift-fails: $(SIM_CELLS) $(ANALYSIS_DIR)/inputs.txt
+	@mkdir -p $(CASES_DIR)/scan
+	python3 tests/cases/scan_enable_off.py $(SLICE_NETLIST) $(CASES_DIR)/scan/mtt_slice_enable_off.v
+	$(call expect_failure,( $(call scan_shift,mtt_slice,$(CASES_DIR)/scan/mtt_slice_enable_off.v,$(CASES_DIR)/scan/sim) ),$(CASES_DIR)/scan/check.log,^scan shift: FAIL 1 of 8 chains)
+	@echo "scan shift failed on the flop without scan enable, as it must"
+
+.DEFAULT_GOAL := $(ANALYSIS_GOAL)
