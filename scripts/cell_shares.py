@@ -126,7 +126,8 @@ def main():
     if failures:
         print(f"cell shares {args.level}: FAIL ({len(failures)} failed)")
         return 1
-    print(f"cell shares {args.level}: PASS")
+    listed_misses = [key for key, _, share, limit, _ in figures if key in listed and share > limit]
+    print(f"cell shares {args.level}: {'OPEN' if listed_misses else 'PASS'}")
     return 0
 
 

@@ -133,7 +133,8 @@ def main():
     if failures:
         print(f"clock figures: FAIL ({len(failures)} failed, {len(misses)} listed)")
         return 1
-    print(f"clock figures: PASS ({len(figures)} figures, {len(misses)} listed)")
+    verdict = "OPEN" if misses else "PASS"
+    print(f"clock figures: {verdict} ({len(figures)} figures, {len(misses)} listed)")
     return 0
 
 

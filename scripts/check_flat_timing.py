@@ -130,7 +130,8 @@ def main():
     if failures:
         print(f"flat timing: FAIL ({len(failures)} failed, {len(misses)} listed)")
         return 1
-    print(f"flat timing: PASS ({len(rows)} items, {len(misses)} listed)")
+    verdict = "OPEN" if misses else "PASS"
+    print(f"flat timing: {verdict} ({len(rows)} items, {len(misses)} listed)")
     return 0
 
 
