@@ -123,6 +123,10 @@ def main():
         print(f"{mode:<6} {corner:<6} {item:<15} {slack:9.1f}  {verdict:<11} {start} -> {end}")
     if rows:
         print(f"clocks {clocks}")
+    for path in args.results:
+        paths = path.with_name("flat_paths.rpt")
+        if paths.exists():
+            print(f"paths across slice boundaries: {paths}")
     for miss in misses:
         print(f"LISTED {miss}")
     for failure in failures:

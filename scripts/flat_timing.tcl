@@ -58,6 +58,7 @@ foreach side $sides {
 }
 
 set paths_file $out_dir/flat_paths.rpt
+file delete -force $paths_file
 foreach side $sides {
   tee -file $paths_file -append -quiet [list report_checks -path_delay $side -through $boundary \
     -group_path_count 10 -format end -digits 1]
