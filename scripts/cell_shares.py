@@ -7,6 +7,8 @@
 Cells are those of LEF class CORE alone, as in the stage reports, so taps,
 fillers, decaps, ties and macros are left out. Hold buffers are found by
 the hold repair's naming: it names every buffer that it inserts holdN.
+A share over its limit is a listed miss where signoff/pending holds its
+key, cell_shares_LEVEL_hold or cell_shares_LEVEL_slvt.
 """
 
 import argparse

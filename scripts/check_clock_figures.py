@@ -8,6 +8,9 @@ Insertion is the late arrival of the rising clk edge at a flop's clock pin
 at SS, skew the spread of those arrivals over the whole design and within
 each slice, and the taps the late arrivals at the eight slice clock pins,
 at both corners. A missing corner, flop or tap, or an unread line, fails.
+A figure over its limit is a listed miss where signoff/pending holds its
+key: clock_insertion, clock_skew_flat, clock_skew_slice, clock_taps_ss or
+clock_taps_ff.
 """
 
 import argparse
