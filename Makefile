@@ -9,6 +9,7 @@ export FLOW_HOME THREADS
 include tools/tools.mk
 include tools/sim.mk
 include tools/eqcheck.mk
+include tools/analysis.mk
 
 BUILD := build
 SLICE := mtt_slice
