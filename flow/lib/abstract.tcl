@@ -35,6 +35,12 @@ foreach line [split $text "\n"] {
 close $handle
 read_sdc $sdc_out
 
+# Behind the clock tree the views carry its insertion, to which the top
+# balances its own registers.
+if {[scan $from %d] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+
 set_wire_parasitics
 estimate_parasitics -placement
 write_timing_model -library_name ${design}_$view $build_dir/${design}_$view.lib
