@@ -34,6 +34,9 @@ SYNTH_BOXES_$(TOP)  = $(SLICE)
 SYNTH_LIBS_$(TOP)   = $(SLICE_DIR)/$(SLICE)_ss.lib
 LAYOUT_DEPS_$(TOP)  = $(SLICE_VIEWS)
 
+# The top's setup and floorplan source these scripts of its own too.
+LAYOUT_DEPS_$(TOP) += $(addprefix flow/$(TOP)/,pdn.tcl pins.tcl bumps.tcl scan.tcl)
+
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
@@ -131,6 +134,20 @@ $(BUILD)/%/place.png: $(BUILD)/%/3_place.odb flow/lib/picture.tcl
 	  || { tail -20 $(@D)/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
+# Tap arrivals
+# ---------------------------------------------------------------------------
+# Arrival of the clock at each slice clock pin of the top at SS and FF, on
+# estimates up to the tree and on extracted wires once routed; the report
+# fails on a spread of over 15 ps.
+TAPS_FROM ?= 4_cts
+
+.PHONY: cts-top taps-top
+taps-top: $(TOP_DIR)/$(TAPS_FROM).odb flow/$(TOP)/taps.tcl
+	BUILD_DIR=$(TOP_DIR) FROM_STAGE=$(TAPS_FROM) $(PNR) flow/$(TOP)/taps.tcl > $(TOP_DIR)/taps.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/taps.log; exit 1; }
+	@cat $(TOP_DIR)/$(TAPS_FROM).taps.rpt
+
+# ---------------------------------------------------------------------------
 # Floorplan checks
 # ---------------------------------------------------------------------------
 CHECK_SLICE = python3 scripts/check_floorplan.py --floorplan $(SLICE_DIR)/2_floorplan.def \
@@ -184,6 +201,7 @@ picture-slice:   $(SLICE_DIR)/place.png
 synth-top:       $(TOP_DIR)/1_synth.v
 floorplan-top:   $(TOP_DIR)/2_floorplan.odb
 place-top:       $(TOP_DIR)/3_place.odb
+cts-top:         $(TOP_DIR)/4_cts.odb
 picture-top:     $(TOP_DIR)/place.png
 
 clean-slice:

@@ -1,48 +1,434 @@
 # ===========================================================================
-# clock.tcl : top clock ahead of the tree
+# clock.tcl : top H-tree to the slices and local trees
 # ===========================================================================
 
-# Clocks stay ideal until the tree is built. Its wires will run on M6 and
-# M7, so their estimate is taken from M6.
+# Clocks stay ideal until the tree is built. Its wires run on M6 and M7,
+# so their estimate is taken from M6. The layers of clocks bind the nets
+# that reach no register or macro, which are the tree's own.
 set_wire_rc -clock -layer M6
+set_routing_layers -clock $htree_layers
+if {$stage ne "cts"} return
 
 # ---------------------------------------------------------------------------
-# H-tree plan
+# Tree points
 # ---------------------------------------------------------------------------
-# The tree will climb the south middle channel on M7 from the clock pin to
-# the spine centre, run east and west on M6 to the points between columns
-# 0 and 1 and between columns 2 and 3, then to the four column centres, and
-# drop on M7 to the clock pins of the slices, which stand at the centre of
-# each pin edge. Its buffers go on the spine centre line, which the
-# floorplan keeps partly free. Here the plan is only measured: the wire
-# from the clock pin to each slice's clock pin along it.
-set die [[block] getDieArea]
-set root_box [[lindex [[[block] findBTerm clk] getBPins] 0] getBBox]
-set root_x [$root_box xCenter]
-set root_y [$root_box yCenter]
-set spine_centre [expr {([$die yMin] + [$die yMax]) / 2}]
+# The trunk climbs from the clock pin to the spine centre, the first level
+# runs east and west to the branch points between columns 0 and 1 and
+# between 2 and 3, the second level to the four column centres, and the
+# third north and south to a tap buffer in front of each slice clock pin.
+set port [[block] findBTerm clk]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set pin_x [um [$port_box xCenter]]
 
 set taps {}
-for {set index 0} {$index < 8} {incr index} {
-  set inst [find_macro $slice_master u_slice$index]
-  set pin [[$inst findITerm clk] getBBox]
-  lappend taps [list [$inst getName] [$pin xCenter] [$pin yCenter]]
+set south_top 0
+set north_bottom 1e9
+foreach inst [find_instances $slice_master] {
+  set box [[$inst findITerm clk] getBBox]
+  lappend taps [list [$inst getName] [um [$box xCenter]] [um [$box yCenter]]]
+  set outline [$inst getBBox]
+  if {[$outline yMin] < [[[block] getDieArea] yCenter]} {
+    set south_top [expr {max($south_top, [um [$outline yMax]])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [um [$outline yMin]])}]
+  }
 }
-set centres [lsort -integer -unique [lmap tap $taps { lindex $tap 1 }]]
-if {[llength $centres] != 4} {
-  error "clock plan: the slices' clock pins stand in [llength $centres] columns, not four"
+set spine_centre [expr {($south_top + $north_bottom) / 2}]
+set columns [lsort -real -unique [lmap tap $taps { lindex $tap 1 }]]
+if {[llength $columns] != 4 || [llength $taps] != 8} {
+  error "clock tree: [llength $taps] slice clock pins in [llength $columns] columns"
 }
-set west_branch [expr {([lindex $centres 0] + [lindex $centres 1]) / 2}]
-set east_branch [expr {([lindex $centres 2] + [lindex $centres 3]) / 2}]
+set centre_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
+set branches [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
+                   [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
+if {abs($centre_x - $pin_x) > 1.0} {
+  error "clock tree: clock pin at [format %.3f $pin_x] um, spine centre at [format %.3f $centre_x] um"
+}
+
+# ---------------------------------------------------------------------------
+# Placing the buffers
+# ---------------------------------------------------------------------------
+# A buffer is centred on its point in the row that holds the point, with
+# the row's orientation. A pair at one point takes the rows just below and
+# above it, which mirror each other, so both see the same wire.
+proc row_at {x y} {
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  error "clock tree: no row at [um $x] [um $y] um"
+}
+
+proc place_clock_buffer {name master_name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  set row [row_at [dbu $x] [dbu $y]]
+  set site [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set left [expr {$origin + round(([dbu $x] - [$master getWidth] / 2 - $origin) / double($site)) * $site}]
+  set inst [odb::dbInst_create [block] $master $name]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left [[$row getBBox] yMin]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc drive {inst net} {
+  [$inst findITerm Y] connect $net
+}
+
+proc hang {inst net} {
+  [$inst findITerm A] connect $net
+}
+
+# ---------------------------------------------------------------------------
+# Sinks off the port
+# ---------------------------------------------------------------------------
+# Every clock pin leaves the port net, which then feeds the root buffer
+# alone: slice pins go to their taps and the top's own sinks to the local
+# tree of the nearest column.
+set port_net [$port getNet]
+set sinks {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+    $iterm disconnect
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+# The root buffer stands in the first row above the pin, and a repeater
+# halves the climb of the middle channel.
+set half_row [expr {[um [[[lindex [[block] getRows] 0] getBBox] dy]] / 2}]
+set root_y [expr {[um [$port_box yMax]] + $half_row}]
+set root [place_clock_buffer htree_root $htree_cells(trunk) $pin_x $root_y]
+hang $root $port_net
+set trunk_net [clock_net htree_trunk]
+drive $root $trunk_net
+
+set repeater [place_clock_buffer htree_repeater $htree_cells(trunk) $pin_x \
+  [expr {($root_y + $spine_centre) / 2}]]
+hang $repeater $trunk_net
+set centre_net [clock_net htree_centre]
+drive $repeater $centre_net
+
+# ---------------------------------------------------------------------------
+# First and second levels
+# ---------------------------------------------------------------------------
+set below [expr {$spine_centre - $half_row}]
+set above [expr {$spine_centre + $half_row}]
+set branch_nets {}
+foreach side {west east} branch_x $branches y [list $below $above] {
+  set inst [place_clock_buffer htree_centre_$side $htree_cells(level1) $centre_x $y]
+  hang $inst $centre_net
+  set net [clock_net htree_$side]
+  drive $inst $net
+  lappend branch_nets $net
+}
+
+set column_nets {}
+foreach branch_x $branches net $branch_nets index {0 1} {
+  foreach side {west east} y [list $below $above] {
+    set column [expr {2 * $index + ($side eq "east")}]
+    set inst [place_clock_buffer htree_branch${index}_$side $htree_cells(level2) $branch_x $y]
+    hang $inst $net
+    set column_net [clock_net htree_column$column]
+    drive $inst $column_net
+    lappend column_nets $column_net
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Third level and taps
+# ---------------------------------------------------------------------------
+# Each tap buffer stands in the spine row nearest its slice clock pin and
+# drives that pin alone.
+proc spine_row_y {x y} {
+  set best ""
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[dbu $x] < [$box xMin] || [dbu $x] >= [$box xMax]} continue
+    set centre [um [$box yCenter]]
+    if {$centre <= $::south_top || $centre >= $::north_bottom} continue
+    if {$best eq "" || abs($centre - $y) < abs($best - $y)} {
+      set best $centre
+    }
+  }
+  return $best
+}
+
+set tap_nets {}
+foreach tap $taps {
+  lassign $tap name x y
+  set column [lsearch -real $columns $x]
+  set inst [place_clock_buffer htree_tap_$name $htree_cells(tap) $x [spine_row_y $x $y]]
+  hang $inst [lindex $column_nets $column]
+  set net [clock_net clock_tap_$name]
+  drive $inst $net
+  [[[block] findInst $name] findITerm clk] connect $net
+  lappend tap_nets $net
+}
+
+# ---------------------------------------------------------------------------
+# Local roots
+# ---------------------------------------------------------------------------
+# The top's own sinks hang on a local root beside each column centre, on
+# the side of its branch point, and go to the column nearest them in x.
+# Each root is fed from its branch point, one level above the taps, which
+# leaves the local trees the time they need to reach the port strips. The
+# feeds stand beside the branch buffers, one on each side, so that both
+# branch points carry the same load.
+set local_nets {}
+set local_roots {}
+foreach column_x $columns index {0 1 2 3} {
+  set branch_x [lindex $branches [expr {$index / 2}]]
+  set toward [expr {$branch_x > $column_x ? 1 : -1}]
+  set feed [place_clock_buffer htree_feed$index $htree_cells(feed) \
+    [expr {$branch_x - $toward * $local_feed_offset}] $below]
+  hang $feed [lindex $branch_nets [expr {$index / 2}]]
+  set feed_net [clock_net clock_feed$index]
+  drive $feed $feed_net
+  set root [place_clock_buffer clock_local$index $local_root_buffer \
+    [expr {$column_x + $toward * $local_feed_offset}] $below]
+  hang $root $feed_net
+  set net [clock_net clock_local$index]
+  drive $root $net
+  lappend local_nets $net
+  lappend local_roots $root
+}
+
+set counts {0 0 0 0}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  set x [um [lindex [$inst getLocation] 0]]
+  set nearest 0
+  foreach column_x $columns index {0 1 2 3} {
+    if {abs($x - $column_x) < abs($x - [lindex $columns $nearest])} {
+      set nearest $index
+    }
+  }
+  $iterm connect [lindex $local_nets $nearest]
+  lset counts $nearest [expr {[lindex $counts $nearest] + 1}]
+}
+puts "clock tree: local roots take [join $counts {, }] sinks"
+
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+# The placer saw ideal clocks, and left some gates by their enable logic
+# far from their registers. Each gate moves to the centre of its loads, so
+# that its branch is no longer than they need.
+foreach inst [find_instances ICG*] {
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm getInst
+  }]
+  if {![llength $loads]} continue
+  set xs [lmap load $loads { lindex [$load getLocation] 0 }]
+  set ys [lmap load $loads { lindex [$load getLocation] 1 }]
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# The tree's buffers keep their places from here on; the cells that they
+# displace give way.
+detailed_placement
+foreach inst [concat [find_instances * htree_*] $local_roots] {
+  $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------------------
+# Wires
+# ---------------------------------------------------------------------------
+# The tree's own nets get double width and spacing.
+set htree_nets [concat [list $trunk_net $centre_net] $branch_nets $column_nets]
+create_ndr -name htree -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+foreach net $htree_nets {
+  assign_ndr -ndr htree -net [$net getName]
+}
 
 set lengths {}
 foreach tap $taps {
   lassign $tap name x y
-  set branch [expr {$x < $root_x ? $west_branch : $east_branch}]
-  set length [expr {abs($spine_centre - $root_y) + abs($branch - $root_x) + abs($x - $branch)
-    + abs($y - $spine_centre)}]
-  lappend lengths [um $length]
-  puts [format "clock plan: %-9s tap %9.3f %9.3f, %6.1f um of wire from the pin" $name [um $x] [um $y] [um $length]]
+  set branch [lindex $branches [expr {$x > $centre_x}]]
+  lappend lengths [expr {abs($spine_centre - $root_y) + abs($branch - $centre_x)
+    + abs($x - $branch) + abs($y - $spine_centre)}]
 }
-puts [format "clock plan: taps from %.1f to %.1f um" [tcl::mathfunc::min {*}$lengths] \
-  [tcl::mathfunc::max {*}$lengths]]
+puts [format "clock tree: %.1f to %.1f um of wire from the root buffer to each tap, five buffers" \
+  [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
+
+# ---------------------------------------------------------------------------
+# Local trees
+# ---------------------------------------------------------------------------
+# The branches behind the clock gates are built first, so that the trees
+# from the local roots and from pclk then balance each gate by the delay
+# behind it. No tree waits for another: the local trees are timed to the
+# slices below.
+proc gated_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend found [[$inst findITerm GCLK] getNet]
+    }
+  }
+  return $found
+}
+
+set tree_roots [concat $local_nets [list [[block] findNet pclk]]]
+set gated {}
+foreach net $tree_roots {
+  lappend gated {*}[gated_nets $net]
+}
+clock_tree_synthesis -clk_nets [lmap net $gated { $net getName }] \
+  -buf_list $clock_buffers -max_skew $clock_max_skew -no_tree_balance {*}$local_tree_options
+clock_tree_synthesis -clk_nets [lmap net $tree_roots { $net getName }] \
+  -buf_list $clock_buffers -max_skew $clock_max_skew -no_tree_balance {*}$local_tree_options
+
+# Insertion inside the slice, early and late, from its timing view at the
+# given slew on its clock pin
+proc slice_insertion {file slew} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set start [string first {pin("clk")} $text]
+  set block [string range $text $start [string first "pin(" $text [expr {$start + 10}]]]
+  set found {}
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path;" $block]
+    if {$at < 0 || ![regexp -start $at {cell_rise\(([a-z_0-9]+)\)[^"]*"([^"]+)"} $block -> table values]} {
+      error "clock tree: no $kind clock tree path on clk in $file"
+    }
+    set values [split $values ,]
+    set index 0
+    if {$table ne "scalar"} {
+      regexp "lu_table_template\\($table\\)\[^\"\]*\"(\[^\"\]+)\"" $text -> index
+      set index [split $index ,]
+    }
+    set value [lindex $values end]
+    foreach low [lrange $index 0 end-1] high [lrange $index 1 end] v0 [lrange $values 0 end-1] v1 [lrange $values 1 end] {
+      if {$slew <= $high} {
+        set value [expr {$v0 + ($v1 - $v0) * (max($slew, $low) - $low) / ($high - $low)}]
+        break
+      }
+    }
+    lappend found $value
+  }
+  return $found
+}
+
+# Register clock pins behind a net, through buffers, inverters and gates
+proc register_pins_below {net} {
+  if {![info exists ::register_clock_pins]} {
+    set ::register_clock_pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+      dict set ::register_clock_pins [get_full_name $pin] $pin
+    }
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[register_pins_below [$output getNet]]
+      continue
+    }
+    set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+    if {[dict exists $::register_clock_pins $name]} {
+      lappend found [dict get $::register_clock_pins $name]
+    }
+  }
+  return $found
+}
+
+# Buffers put between a local root and its feed, stacked in the rows below
+# the root, until the root's arrival at SS comes nearest to the delay asked
+proc delay_root {root index wanted} {
+  set input [$root findITerm A]
+  set probe [get_pins [$root getName]/A]
+  lassign [$root getLocation] x y
+  set row_height [[[lindex [[block] getRows] 0] getBBox] dy]
+  set cells {}
+  set start [late_clock_arrival $probe slow]
+  set arrival $start
+  while {$arrival < $start + $wanted} {
+    set before $arrival
+    set name clock_delay${index}_[llength $cells]
+    set feed [$input getNet]
+    set cell [place_clock_buffer $name $::clock_delay_cell [um $x] \
+      [um [expr {$y - ([llength $cells] + 1) * $row_height + $row_height / 2}]]]
+    set net [clock_net $name]
+    $input disconnect
+    hang $cell $feed
+    drive $cell $net
+    $input connect $net
+    lappend cells $cell
+    estimate_parasitics -placement
+    set arrival [late_clock_arrival $probe slow]
+    if {$arrival - $start - $wanted > $start + $wanted - $before} {
+      $input disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      $input connect $feed
+      set cells [lrange $cells 0 end-1]
+      estimate_parasitics -placement
+      set arrival $before
+      break
+    }
+  }
+  foreach cell $cells {
+    $cell setDoNotTouch 1
+  }
+  return [list [llength $cells] [expr {$arrival - $start}]]
+}
+
+# ---------------------------------------------------------------------------
+# Local delay
+# ---------------------------------------------------------------------------
+# The slices' registers are clocked at the tap arrival plus the slice's own
+# insertion, which its SS view gives against the slew at its clock pin.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slice_lib [lindex [dict get $extra_libs ss] 0]
+set tap_arrivals {}
+set insertions {}
+foreach tap $taps {
+  set pin [get_pins [lindex $tap 0]/clk]
+  lassign [slice_insertion $slice_lib [get_property $pin slew_max_rise]] early late
+  lappend tap_arrivals [late_clock_arrival $pin slow]
+  lappend insertions [expr {($early + $late) / 2}]
+}
+set tap_mean [expr {[tcl::mathop::+ {*}$tap_arrivals] / 8}]
+set insertion [expr {[tcl::mathop::+ {*}$insertions] / 8}]
+set target [expr {$tap_mean + $insertion}]
+
+# Each local tree is then delayed by a chain of buffers ahead of its root,
+# until its registers' mean arrival meets that of the slices.
+foreach net $local_nets root $local_roots index {0 1 2 3} {
+  set pins [register_pins_below $net]
+  set lates [lmap pin $pins { late_clock_arrival $pin slow }]
+  set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+  lassign [delay_root $root $index [expr {$target - $mean}]] count added
+  puts [format "clock tree: local tree %d, %d registers at %.1f ps, %d delay cells, %+.1f ps" \
+    $index [llength $pins] $mean $count $added]
+}
+puts [format "clock tree: taps at %.1f ps and slice insertion %.1f ps at SS, so slice registers at %.1f ps" \
+  $tap_mean $insertion $target]
+
+# Repair must leave the tree's nets as they were built.
+foreach net $htree_nets {
+  $net setDoNotTouch 1
+}

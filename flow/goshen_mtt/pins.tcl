@@ -295,9 +295,46 @@ proc fill_south {ports direction} {
   }
 }
 
-set west_group [concat \
-  [ports_matching {scan_en scan_in* scan_out* rst_n}] \
-  [ports_matching {upd_valid upd_ready upd_data*}]]
+# Chains 0 to 7 leave the top by the last slice of the scan order. Their
+# outputs stand on the M7 slots below that slice's scan_out pins, so that
+# each reaches its pin by one straight wire over the slice, where a way
+# round by the middle channel took twice the length and missed timing.
+set exit_slice [[block] findInst [lindex $scan_slice_order end]]
+set exit_ports {}
+set exit_taken {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port "scan_out\[$chain\]"
+  set target [[[$exit_slice findITerm $port] getBBox] xCenter]
+  set best ""
+  foreach slot $slots {
+    lassign $slot x layer gap
+    if {$layer ne "M7"} continue
+    set clear 1
+    foreach taken $exit_taken {
+      if {abs($taken - $x) < $gap} {
+        set clear 0
+      }
+    }
+    if {!$clear} continue
+    if {$best eq "" || abs($x - $target) < abs([lindex $best 0] - $target)} {
+      set best $slot
+    }
+  }
+  if {$best eq ""} {
+    error "pins: no M7 slot below [$exit_slice getName] for $port"
+  }
+  put_pin $port M7 [lindex $best 0] [$die yMin]
+  lappend exit_taken [lindex $best 0]
+  lappend exit_ports $port
+}
+
+set west_group {}
+foreach port [concat [ports_matching {scan_en scan_in* scan_out* rst_n}] \
+                     [ports_matching {upd_valid upd_ready upd_data*}]] {
+  if {$port ni $exit_ports} {
+    lappend west_group $port
+  }
+}
 set east_group [concat \
   [ports_matching {pclk presetn}] \
   [ports_matching {psel penable pwrite paddr* pwdata* prdata* pready pslverr}]]

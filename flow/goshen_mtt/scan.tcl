@@ -68,11 +68,20 @@ proc scan_link {order previous chain} {
   return $previous
 }
 
-# A lockup latch after the last flop, open while its clock is low
+# A lockup latch after the last flop, open while its clock is low. It
+# takes the clock ahead of the last flop's clock gate, if it has one: the
+# latch stands by the next slice, and on the gate's branch it would stretch
+# that branch across the die. The gates are open while the chains shift.
 proc scan_lockup {name last_flop data} {
   set latch [odb::dbInst_create [block] [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
   [$latch findITerm D] connect $data
-  [$latch findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
+  set clock [[$last_flop findITerm CLK] getNet]
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set clock [[[$iterm getInst] findITerm CLK] getNet]
+    }
+  }
+  [$latch findITerm CLK] connect $clock
   lassign [$last_flop getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED

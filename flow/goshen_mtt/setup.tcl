@@ -82,3 +82,21 @@ set setup_margin  0
 # first placement
 set scan_chains   9
 source flow/goshen_mtt/scan.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# H-tree buffers by level. Every clock cell is LVT, as in the slices' own
+# tree, so that the top's local trees follow the slices' insertion from
+# one corner to the other.
+set htree_layers        M6-M7
+set htree_cells(trunk)  BUFx16f_ASAP7_75t_L
+set htree_cells(level1) BUFx16f_ASAP7_75t_L
+set htree_cells(level2) BUFx16f_ASAP7_75t_L
+set htree_cells(tap)    BUFx12f_ASAP7_75t_L
+set htree_cells(feed)   BUFx12f_ASAP7_75t_L
+set local_root_buffer   BUFx12f_ASAP7_75t_L
+set local_feed_offset   2.0
+set clock_delay_cell    BUFx2_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew      30
