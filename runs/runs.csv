@@ -1,3 +1,8 @@
 run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
+r01,mtt_slice,1_synth,c2e7ecb,,,,,,,18367 cells at 32 contexts
+r01,goshen_mtt,1_synth,fb83f3e,,,,,,,49477 cells with the slices as black boxes
+r03,mtt_slice,3_place,3f9ab6c,-62.0,,,,,,before channel regions and band buffers
+r03,mtt_slice,3_place,c2e7ecb,46.3,0.0,,,,4017.5,channel regions and band buffers
+r03,goshen_mtt,3_place,0aaa9e4,2.6,0.0,,,,11046.4,slices from the placed abstract
 r02,mtt_slice,4_cts,7aa0698+,11.4,0.0,5.9,,,4344.5,memories hung beside the nearest ungated leaf
 r02,mtt_slice,4_cts,7aa0698+,18.8,0.0,6.6,,,4241.4,memories on timed chains from the root buffer
