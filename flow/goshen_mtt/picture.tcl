@@ -23,4 +23,8 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 foreach hidden {Nets/Power Nets/Ground} {
   lappend options -display_option [list $hidden false]
 }
-save_image {*}$options -resolution 0.2 $::env(IMAGE)
+set resolution 0.2
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image {*}$options -resolution $resolution $::env(IMAGE)
