@@ -290,9 +290,9 @@ foreach net $tree_roots {
   lappend gated {*}[gated_nets $net]
 }
 clock_tree_synthesis -clk_nets [lmap net $gated { $net getName }] \
-  -buf_list $clock_buffers -max_skew $clock_max_skew -no_tree_balance {*}$local_tree_options
+  -buf_list $clock_buffers -max_skew $clock_max_skew -no_tree_balance
 clock_tree_synthesis -clk_nets [lmap net $tree_roots { $net getName }] \
-  -buf_list $clock_buffers -max_skew $clock_max_skew -no_tree_balance {*}$local_tree_options
+  -buf_list $clock_buffers -max_skew $clock_max_skew -no_tree_balance
 
 # Insertion inside the slice, early and late, from its timing view at the
 # given slew on its clock pin
@@ -394,6 +394,11 @@ proc delay_root {root index wanted} {
   }
   return [list [llength $cells] [expr {$arrival - $start}]]
 }
+
+# ---------------------------------------------------------------------------
+# Scan order
+# ---------------------------------------------------------------------------
+order_level_chains
 
 # ---------------------------------------------------------------------------
 # Local delay

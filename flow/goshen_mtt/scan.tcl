@@ -159,3 +159,103 @@ proc stitch_level_chains {} {
 
   remove_unread_ties
 }
+
+# ---------------------------------------------------------------------------
+# Order by clock leaf
+# ---------------------------------------------------------------------------
+# The cells of a chain from its scan input to its lockup latch, in order,
+# with the net that feeds the first flop and the buffers passed on the way
+proc scan_chain_cells {port_name} {
+  set net [[[block] findBTerm $port_name] getNet]
+  set cells {}
+  set buffers {}
+  set feed ""
+  while {1} {
+    set next ""
+    set queue [list $net]
+    while {[llength $queue] && $next eq ""} {
+      set current [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup* [$inst getName]])} {
+          set next $inst
+          if {$feed eq ""} {
+            set feed $current
+          }
+          break
+        }
+        if {[string match BUF* $master]} {
+          lappend buffers $inst
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      error "scan_order: chain from $port_name ends after [llength $cells] cells"
+    }
+    lappend cells $next
+    if {[string match scan_lockup* [$next getName]]} break
+    set net [[$next findITerm QN] getNet]
+  }
+  return [list $cells $feed $buffers]
+}
+
+# Once the tree is built, each chain is ordered anew so that flops on one
+# leaf of the tree follow each other, since a hop between leaves carries
+# their skew and the derates of both branches, which the timer counts as a
+# hold miss to be padded. The leaves are taken in the order in which the
+# chain first met them, so its route over the die stays much the same.
+proc order_level_chains {} {
+  set block [block]
+  for {set chain 0} {$chain <= 8} {incr chain} {
+    lassign [scan_chain_cells "scan_in\[$chain\]"] cells feed buffers
+    set latch [lindex $cells end]
+    set flops [lrange $cells 0 end-1]
+
+    set first [dict create]
+    set keyed {}
+    set index 0
+    foreach flop $flops {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if {![dict exists $first $leaf]} {
+        dict set first $leaf $index
+      }
+      lappend keyed [list [dict get $first $leaf] $index $flop]
+      incr index
+    }
+    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+      if {![string match *$::scan_first_stage_pattern* [[lindex $order $last] getName]]} break
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    # Rewire: the first flop on the chain's feed, each next one on the QN
+    # of the one before, the latch on the last
+    foreach flop $flops {
+      [$flop findITerm SI] disconnect
+    }
+    [$latch findITerm D] disconnect
+    set previous $feed
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    [$latch findITerm D] connect $previous
+
+    # Buffers that fed scan inputs alone are left without a load.
+    set removed 0
+    foreach buffer [lreverse $buffers] {
+      set output [[$buffer findITerm Y] getNet]
+      if {[llength [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]} continue
+      if {[llength [$output getBTerms]]} continue
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    puts "scan_order: chain $chain of [llength $order] flops on [dict size $first] clock leaves, $removed buffers removed"
+  }
+}

@@ -100,3 +100,20 @@ set local_feed_offset   2.0
 set clock_delay_cell    BUFx2_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew      30
+
+# Hold repair may take the delay cells, which give more delay for their
+# area than buffers and keep the padding of the port paths small.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Global routing keeps a tenth of each layer in hand. At a quarter the
+# spine's busiest gcells overflowed on M2, M4 and M6 (187 edges); at a
+# tenth 8 edges were left over, all with free tracks, and detailed routing
+# closed without a violation.
+set route_layer_adjustment 0.10
+
+# Fillers of every flavour, since a gap takes the implant of its neighbours
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
