@@ -2,7 +2,7 @@
 # goshen_mtt.toml : sign-off configuration of the top level
 # ===========================================================================
 
-include  = "signoff/goshen_mtt.limits.toml"
+include  = ["signoff/goshen_mtt.limits.toml", "signoff/goshen_mtt.power.toml"]
 design   = "designs/goshen_mtt.json"
 patience = 4
 
@@ -10,6 +10,16 @@ patience = 4
 synth = "build/goshen_mtt/1_synth.v"
 def   = "build/goshen_mtt/6_final.def"
 gds   = "build/goshen_mtt/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Supply feed points
+# ---------------------------------------------------------------------------
+# The [power] sources are the feed points under the bumps, which the
+# floorplan writes; the committed copy must equal the one built.
+
+[[rebuilt]]
+committed = "signoff/goshen_mtt.power.toml"
+built     = "build/goshen_mtt/goshen_mtt.power.toml"
 
 # ---------------------------------------------------------------------------
 # Modes
