@@ -6,3 +6,7 @@ r03,mtt_slice,3_place,c2e7ecb,46.3,0.0,,,,4017.5,channel regions and band buffer
 r03,goshen_mtt,3_place,0aaa9e4,2.6,0.0,,,,11046.4,slices from the placed abstract
 r02,mtt_slice,4_cts,7aa0698+,11.4,0.0,5.9,,,4344.5,memories hung beside the nearest ungated leaf
 r02,mtt_slice,4_cts,7aa0698+,18.8,0.0,6.6,,,4241.4,memories on timed chains from the root buffer
+r04,goshen_mtt,4_cts,e6f66ab,0.0,0.0,5.8,,,11050.3,first H-tree and local trees on slice views from 4_cts
+r04,goshen_mtt,4_cts,e6f66ab,0.0,0.0,5.6,,,,local trees fed from the branch points
+r04,goshen_mtt,4_cts,2b86152,0.0,0.0,6.5,,,10641.5,chains ordered by clock leaf and delay cells for hold
+r04,goshen_mtt,6_final,2b86152,8.6,0.0,9.1,8,0,12152.8,routed on slice views from 4_cts
