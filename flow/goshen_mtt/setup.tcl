@@ -11,8 +11,9 @@ set sdc_files {
 # ---------------------------------------------------------------------------
 # Slice abstract
 # ---------------------------------------------------------------------------
+# The slice's views stand beside the top's own build folder.
 set slice_master mtt_slice
-set slice_dir    build/mtt_slice
+set slice_dir    [file join [file dirname $build_dir] $slice_master]
 if {[info exists ::env(SLICE_DIR)]} {
   set slice_dir $::env(SLICE_DIR)
 }
