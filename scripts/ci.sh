@@ -34,6 +34,10 @@ step top-function signoff run signoff/goshen_mtt.toml --only lock,design,bench -
 step slice-mutants signoff run signoff/mtt_slice.toml --only mutants -j 6 --out build/ci/slice-mutants
 step top-mutants signoff run signoff/goshen_mtt.toml --only mutants -j 6 --out build/ci/top-mutants
 
+# Coverage of the RTL by the bench at both levels
+step slice-coverage signoff run signoff/mtt_slice.toml --only coverage -j 6 --out build/ci/slice-coverage
+step top-coverage signoff run signoff/goshen_mtt.toml --only coverage -j 6 --out build/ci/top-coverage
+
 # Four-state reset check and its failing case
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-fails
