@@ -80,8 +80,10 @@ set place_density 0.55
 set setup_margin  0
 
 # Nine chains through the slices, which the top stitches itself after the
-# first placement
-set scan_chains   9
+# first placement. Each chain output is driven over the last slice by one
+# buffer of this size.
+set scan_chains      9
+set scan_exit_buffer BUFx12f_ASAP7_75t_L
 source flow/goshen_mtt/scan.tcl
 
 # ---------------------------------------------------------------------------
