@@ -3,25 +3,23 @@
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
-# Scan outputs
+# Scan runs between slices
 # ---------------------------------------------------------------------------
-# Each chain output runs straight down over the last slice of the scan
-# order, from its pin on the spine to the die edge, where no cell can
-# stand. Repair buffers such a net as if it could, and the legaliser then
-# pushes the buffers into the channels, which doubles the wire. The port's
-# own buffer is therefore put in the spine at the slice pin, drives the
-# whole run alone, and its net is kept from later repair.
-set exit_slice [[block] findInst [lindex $scan_slice_order end]]
-set exit_buffers {}
-for {set chain 0} {$chain < 8} {incr chain} {
-  set port [[block] findBTerm "scan_out\[$chain\]"]
-  set port_net [$port getNet]
-  set slice_pin [$exit_slice findITerm "scan_out\[$chain\]"]
-  set slice_net [$slice_pin getNet]
+# A chain leaves each slice by a weak output and runs to the next slice,
+# or from the last one straight down over the slice to the die edge, where
+# no cell can stand. Repair buffered these runs as if cells could stand
+# anywhere on the way, and the legaliser pushed its buffers aside, which
+# lengthened the wire: the runs missed their functional budget by up to
+# 46 ps. Each run is therefore driven by one buffer in the spine at the
+# slice pin, and its net is kept from later repair.
 
-  # Buffers between the slice pin and the port, the port's own first
-  set chain_cells {}
-  set net $port_net
+# The run from a slice output pin to the pin that it feeds: the buffers
+# on the way are removed but for the last, which is placed at the slice
+# pin and drives the far pin alone. A run already so driven is left.
+proc drive_scan_run {slice_pin far_net master_name} {
+  set slice_net [$slice_pin getNet]
+  set cells {}
+  set net $far_net
   while {$net ne $slice_net} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -30,23 +28,44 @@ for {set chain 0} {$chain < 8} {incr chain} {
       }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      error "eco: scan_out\[$chain\] is not driven by buffers from [$exit_slice getName]"
+      error "eco: [$far_net getName] is not driven by buffers from [[$slice_pin getInst] getName]: [expr {$driver eq "" ? "none" : [[$driver getMaster] getName]}] on [$net getName]"
     }
-    lappend chain_cells $driver
+    lappend cells $driver
     set net [[$driver findITerm A] getNet]
   }
-  set port_buffer [lindex $chain_cells 0]
-  if {[llength $chain_cells] == 1 && [$port_buffer isDoNotTouch]} continue
 
-  foreach cell [lrange $chain_cells 1 end] {
-    set output [[$cell findITerm Y] getNet]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
+  if {[llength $cells] == 0} {
+    set name scan_run[llength [find_instances * scan_run*]]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] $name]
+    set near_net [odb::dbNet_create [block] $name]
+    foreach iterm [$far_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $near_net
+      }
+    }
+    foreach bterm [$far_net getBTerms] {
+      $bterm disconnect
+      $bterm connect $near_net
+    }
+    [$buffer findITerm A] connect $far_net
+    [$buffer findITerm Y] connect $near_net
+    set far_net $near_net
+  } else {
+    set buffer [lindex $cells 0]
+    if {[llength $cells] == 1 && [$buffer isDoNotTouch]} {
+      return ""
+    }
+    foreach cell [lrange $cells 1 end] {
+      set output [[$cell findITerm Y] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $slice_net
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
   }
-  set input [$port_buffer findITerm A]
-  $input disconnect
-  $input connect $slice_net
-  $port_buffer swapMaster [[ord::get_db] findMaster $scan_exit_buffer]
 
   # In the spine row nearest the pin, centred on it
   lassign [$slice_pin getAvgXY] -> pin_x pin_y
@@ -60,19 +79,40 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   set site [[$best getSite] getWidth]
   set origin [lindex [$best getOrigin] 0]
-  set width [[$port_buffer getMaster] getWidth]
-  $port_buffer setOrient [$best getOrient]
-  $port_buffer setLocation [expr {$origin + (($pin_x - $width / 2 - $origin) / $site) * $site}] \
+  set width [[$buffer getMaster] getWidth]
+  $buffer setOrient [$best getOrient]
+  $buffer setLocation [expr {$origin + (($pin_x - $width / 2 - $origin) / $site) * $site}] \
     [[$best getBBox] yMin]
-  $port_buffer setPlacementStatus PLACED
-  $port_net setDoNotTouch 1
-  lappend exit_buffers $port_buffer
-  puts "eco: scan_out\[$chain\] driven from [$exit_slice getName] by [$port_buffer getName], [expr {[llength $chain_cells] - 1}] buffers removed"
+  $buffer setPlacementStatus PLACED
+  $far_net setDoNotTouch 1
+  return $buffer
+}
+
+set run_buffers {}
+set order $scan_slice_order
+foreach name $order next [lrange $order 1 end] {
+  set slice [[block] findInst $name]
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set pin "scan_out\[$chain\]"
+    if {$next eq ""} {
+      set far_net [[[block] findBTerm $pin] getNet]
+    } else {
+      set far_net [[[[block] findInst $next] findITerm "scan_in\[$chain\]"] getNet]
+    }
+    set buffer [drive_scan_run [$slice findITerm $pin] $far_net $scan_run_buffer]
+    if {$buffer ne ""} {
+      lappend run_buffers $buffer
+    }
+  }
 }
 
 # The buffers stand side by side once legal, and stay there.
-detailed_placement
-foreach buffer $exit_buffers {
-  $buffer setPlacementStatus FIRM
-  $buffer setDoNotTouch 1
+if {[llength $run_buffers]} {
+  detailed_placement
+  global_connect
+  foreach buffer $run_buffers {
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+  }
+  puts "eco: [llength $run_buffers] scan runs between slices each driven by one buffer"
 }

@@ -80,10 +80,10 @@ set place_density 0.55
 set setup_margin  0
 
 # Nine chains through the slices, which the top stitches itself after the
-# first placement. Each chain output is driven over the last slice by one
-# buffer of this size.
-set scan_chains      9
-set scan_exit_buffer BUFx12f_ASAP7_75t_L
+# first placement. Each run of a chain from a slice to the next slice or
+# to its output is driven by one buffer of this size.
+set scan_chains     9
+set scan_run_buffer BUFx12f_ASAP7_75t_L
 source flow/goshen_mtt/scan.tcl
 
 # ---------------------------------------------------------------------------
@@ -103,10 +103,6 @@ set local_feed_offset   2.0
 set clock_delay_cell    BUFx2_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew      30
-
-# Hold repair may take the delay cells, which give more delay for their
-# area than buffers and keep the padding of the port paths small.
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ---------------------------------------------------------------------------
 # Routing
