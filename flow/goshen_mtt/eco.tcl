@@ -116,3 +116,32 @@ if {[llength $run_buffers]} {
   }
   puts "eco: [llength $run_buffers] scan runs between slices each driven by one buffer"
 }
+
+# ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+# scan_en is held by case analysis, under which the timer gives its tree no
+# slew, so repair shrank that tree's buffers: sign-off, which times the
+# slew all the same, read 362 ps at 194 scan inputs. The tree is mended
+# here with the case lifted and a fifth of the slew limit in hand, and its
+# buffers are then kept from later repair.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_connect
+
+set nets [list [[[block] findBTerm scan_en] getNet]]
+set kept 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    lappend nets [[$inst findITerm Y] getNet]
+    incr kept
+  }
+}
+puts "eco: $kept buffers of the scan enable tree kept"

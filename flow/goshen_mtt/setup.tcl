@@ -104,6 +104,10 @@ set clock_delay_cell    BUFx2_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew      30
 
+# Hold is repaired 10 ps beyond zero: sign-off's extraction read one scan
+# hop 4 ps short where the flow's read 9 ps to spare.
+set hold_margin         10
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
