@@ -504,3 +504,148 @@ Edge   Register
 ====== ===============================================================
 
 The latency is 12 cycles, against a limit of 14.
+
+12 Floorplan
+============
+
+12.1 Slice
+----------
+
+The slice's memories stand in four columns on the edge away from the pins,
+and a macro-free band of at least 25 um runs along the pin edge. The
+memories block M1 to M4 and the slice routes only up to M5, which runs
+north to south, so every east-west wire crosses in that band. The west
+column holds the region bank and both level-1 banks, mirrored so that their
+pins face east. The two middle columns hold the run banks, two to a column,
+with their pins facing each other across the compare and select channel.
+The east column holds the two validity banks, pins facing west, and leaves
+logic room below them. Request pins lie on the west half of the pin edge,
+burst pins on the east half, and the clock pin at its centre.
+
+The outline is derived from the synthesized netlist. The following table
+gives the derivation for 32 contexts.
+
+================================== ================================
+Item                               Value
+================================== ================================
+Memories                           11,539 um2
+Cells, with scan flops             3,778 um2
+Utilization at the floorplan       64%, within 2 points of 66%
+Core area                          23,933 um2
+Core height                        168 um of column + 25 um of band,
+                                   rounded up to 194.4 um
+Core width                         123.1 um
+================================== ================================
+
+The starting utilization is 2 points below the 66% of the plan, because at
+66% the channels' wires to the memories left the detailed route with some
+6,000 violations.
+
+12.2 Top
+--------
+
+The top places the slices in two rows of four around a horizontal spine,
+the north row in R0 with its pins on the south edge, the south row mirrored
+about the x axis so that its pins face north. Channels between slices are
+plain and 9.9 um wide. Port strips 15 um wide run along the west edge for
+the request registers and along the east edge for the burst registers. The
+spine holds all other top logic, the lanes and the clock tree.
+
+The spine height is set by its busiest cut, just east of the west column.
+The following table gives the wires that cross it.
+
+=================================================== ========
+Wires                                               Count
+=================================================== ========
+request lanes of the six slices further east        792
+burst and update lanes of the two west slices       548
+ready, credit and event wires of all eight slices   80
+total                                               1,420
+=================================================== ========
+
+The lanes may take 20% of the M2 tracks and half of the M4 and M6 tracks,
+23.8 wires a micron, so the spine is 60.48 um high (28 rows of 2.16 um).
+The die is then the strips, four slices and three channels wide, and two
+slices and the spine high.
+
+13 Clocks
+=========
+
+The clock enters at the south edge pin at the die centre and climbs the
+middle channel to the spine centre. A scripted H-tree in the spine reaches
+the eight slice clock pins with equal wire and buffer stages, five buffers
+and 452 um of wire on every path. The top's own registers hang on local
+trees fed from the tree's branch points and padded to the mean arrival of
+the slice registers. The following table gives the clock budget.
+
+======================== ========== =============================
+Item                     Limit      Design
+======================== ========== =============================
+Insertion delay          646 ps     taps about 222 ps at SS, and
+                                    about 280 ps inside a slice
+Skew, flat               120 ps     the local trees balanced to the
+                                    slices' mean
+Skew within a slice      60 ps      the slice tree bounded to 30 ps
+Tap arrivals, SS and FF  15 ps      equal branches, 1 ps measured
+======================== ========== =============================
+
+The port budgets count from the mean clock arrival at the port registers,
+and the neighbouring blocks must clock their port registers at that
+arrival. The integration notes give its value at SS and FF.
+
+14 Power
+========
+
+The top has a mesh on M8 and M9, fed from an area array of bumps grown
+outward from the die centre, 36 um apart with 18 um pads, VDD and VSS
+alternating like a chessboard. It joins each slice at the slice's M5 straps
+through via stacks. A slice has M1 and M2 rails and M5 straps every
+4.32 um, with vias to the memories' M4 supply pins. Static IR drop is
+2.5% per rail in all, shared as 2.0% for the top and 0.5% for a slice,
+because the drops of the two levels add.
+
+The memories are taken to draw 3 mW for each 256x128 and 64x256 macro and
+2 mW for each 256x64, read every cycle. The kit's Liberty already gives
+each macro 2.99 mW through its clock pin (1.345 pJ a transition, two
+transitions a cycle at 1.11 GHz), so the sign-off configuration adds
+0.02 mW to each 256x128 and 64x256 macro and nothing to the 256x64.
+
+15 Scan
+=======
+
+A slice has eight chains, each ending in a lockup latch, so a hop between
+slices has half a period of hold margin. Top chain k (k = 0 to 7) passes
+the top's own segment and then chain k of each slice in the order u_slice0
+to u_slice3 and u_slice7 to u_slice4. Chain 8 holds the ``pclk`` registers
+alone. Flops are swapped for scan flops after the floorplan and stitched by
+location after placement. Reset synchronisers and the port flops with an
+asynchronous clear stay out of the chains. Clock gates take ``scan_en`` as
+their test enable, and ``scan_en`` has its own buffer tree.
+
+16 Sizes
+========
+
+16.1 Cells
+----------
+
+The first synthesis gave about 290 cells a context against the 830 of the
+plan, so ``CONTEXTS`` is set to 32, the top of its range. A slice then
+synthesizes to 18,367 cells and the top to about 44,500, about 190,000 in
+all with the eight slices, against the planned 340,000. No logic is added
+to reach a size.
+
+16.2 FIFO depths
+----------------
+
+A request credit is away for five cycles: the arbiter spends it and loads
+the launch register at edge L, the lane writes the landing FIFO at L+1,
+the slice takes the request and the credit flop is set at L+2, the credit
+crosses the spine at L+3 and is counted at L+4, and the next launch that
+can spend it is at L+5. One launch a cycle therefore needs
+``REQ_FIFO_DEPTH`` = 5.
+
+A burst credit is away for four cycles: the slice sends at edge B, the
+landing FIFO is written at B+1, the engine's arbiter pops it and sets the
+credit flop at B+2, the slice registers it at B+3 and sends with it at
+B+4. ``BST_CREDITS`` = 6 leaves two spare for arbiters that alternate
+between slices.
