@@ -6,10 +6,15 @@ include  = ["signoff/goshen_mtt.limits.toml", "signoff/goshen_mtt.power.toml"]
 design   = "designs/goshen_mtt.json"
 patience = 4
 
+# The build folder of both levels; a build made elsewhere is judged with
+# -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/goshen_mtt/1_synth.v"
-def   = "build/goshen_mtt/6_final.def"
-gds   = "build/goshen_mtt/6_final.gds"
+synth = "$build/goshen_mtt/1_synth.v"
+def   = "$build/goshen_mtt/6_final.def"
+gds   = "$build/goshen_mtt/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Supply feed points
@@ -19,7 +24,7 @@ gds   = "build/goshen_mtt/6_final.gds"
 
 [[rebuilt]]
 committed = "signoff/goshen_mtt.power.toml"
-built     = "build/goshen_mtt/goshen_mtt.power.toml"
+built     = "$build/goshen_mtt/goshen_mtt.power.toml"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -128,9 +133,9 @@ reason = "burst bits 111 to 95 are reserved and zero by the specification, so th
 
 [[macro]]
 name = "mtt_slice"
-lef  = "build/mtt_slice/mtt_slice.lef"
-gds  = "build/mtt_slice/6_final.gds"
-lib  = { slow = "build/mtt_slice/mtt_slice_ss.lib", fast = "build/mtt_slice/mtt_slice_ff.lib", typical = "build/mtt_slice/mtt_slice_tt.lib" }
+lef  = "$build/mtt_slice/mtt_slice.lef"
+gds  = "$build/mtt_slice/6_final.gds"
+lib  = { slow = "$build/mtt_slice/mtt_slice_ss.lib", fast = "$build/mtt_slice/mtt_slice_ff.lib", typical = "$build/mtt_slice/mtt_slice_tt.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
