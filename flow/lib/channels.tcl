@@ -116,7 +116,7 @@ proc buffer_channel_crossings {master_name prefix {depth 2.0}} {
       set name "$prefix$count"
       incr count
       set buffer [odb::dbInst_create $block $master $name]
-      set out [odb::dbNet_create $block $name]
+      set out [odb::dbNet_create $block ${name}_out]
       foreach load $members {
         $load disconnect
         $load connect $out

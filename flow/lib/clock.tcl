@@ -51,7 +51,7 @@ proc lay_clock_chain {name start iterm master count} {
       set y [expr {round($sy + ($py > $sy ? 1 : -1) * ($reach - $along))}]
     }
     set cell [odb::dbInst_create $block $master ${name}_$index]
-    set out [odb::dbNet_create $block ${name}_$index]
+    set out [odb::dbNet_create $block ${name}_${index}_out]
     $out setSigType CLOCK
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $out
