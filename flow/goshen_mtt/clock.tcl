@@ -197,7 +197,7 @@ foreach column_x $columns index {0 1 2 3} {
   hang $feed [lindex $branch_nets [expr {$index / 2}]]
   set feed_net [clock_net clock_feed$index]
   drive $feed $feed_net
-  set root [place_clock_buffer clock_local$index $local_root_buffer \
+  set root [place_clock_buffer clock_root$index $local_root_buffer \
     [expr {$column_x + $toward * $local_feed_offset}] $below]
   hang $root $feed_net
   set net [clock_net clock_local$index]
@@ -370,7 +370,7 @@ proc delay_root {root index wanted} {
     set feed [$input getNet]
     set cell [place_clock_buffer $name $::clock_delay_cell [um $x] \
       [um [expr {$y - ([llength $cells] + 1) * $row_height + $row_height / 2}]]]
-    set net [clock_net $name]
+    set net [clock_net ${name}_out]
     $input disconnect
     hang $cell $feed
     drive $cell $net

@@ -37,7 +37,7 @@ proc drive_scan_run {slice_pin far_net master_name} {
   if {[llength $cells] == 0} {
     set name scan_run[llength [find_instances * scan_run*]]
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] $name]
-    set near_net [odb::dbNet_create [block] $name]
+    set near_net [odb::dbNet_create [block] ${name}_out]
     foreach iterm [$far_net getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect
