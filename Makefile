@@ -147,6 +147,19 @@ taps-top: $(TOP_DIR)/$(TAPS_FROM).odb flow/$(TOP)/taps.tcl
 	  || { tail -20 $(TOP_DIR)/taps.log; exit 1; }
 	@cat $(TOP_DIR)/$(TAPS_FROM).taps.rpt
 
+# The report must fail on a bad input: u_slice5 clocked four buffers late.
+.PHONY: taps-top-fails
+taps-top-fails: $(TOP_DIR)/$(TAPS_FROM).odb flow/$(TOP)/taps.tcl tests/cases/tap_late.tcl
+	@mkdir -p $(TOP_DIR)/cases
+	BUILD_DIR=$(TOP_DIR) FROM_STAGE=$(TAPS_FROM) CASE_DIR=$(TOP_DIR)/cases/tap_late \
+	  $(PNR) tests/cases/tap_late.tcl > $(TOP_DIR)/cases/tap_late.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/cases/tap_late.log; exit 1; }
+	@if BUILD_DIR=$(TOP_DIR)/cases/tap_late SLICE_DIR=$(SLICE_DIR) FROM_STAGE=$(TAPS_FROM) \
+	  $(PNR) flow/$(TOP)/taps.tcl > $(TOP_DIR)/cases/tap_late_report.log 2>&1; then \
+	  echo "tap report passed a slice clocked late"; exit 1; fi
+	@grep '^FAIL tap spread' $(TOP_DIR)/cases/tap_late/$(TAPS_FROM).taps.rpt
+	@echo "tap report failed on the late slice, as it must"
+
 # ---------------------------------------------------------------------------
 # Floorplan checks
 # ---------------------------------------------------------------------------
