@@ -154,7 +154,43 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 # ---------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and chained in the layout, after synthesis"
+reason = "scan flops are swapped and chained in the layout, after synthesis; the chains then reach the slices' scan inputs, which the RTL ties low and which no slice reads while scan_en is low"
+
+# Each chain ends in a lockup latch, open while the clock is low, which
+# gives the next slice's first flop half a period of hold in shift mode.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup*"]
+reason = "lockup latches at the ends of the top's own scan segments, added with the chains"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.access_request", "u_core_regs.access_ack", "u_reset_ctrl.ports_open"]
+reason = "the register handshake's request and acknowledge and the ports-open status each pass a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "rst_n clears its synchronisers at once and is released through one in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+reason = "presetn clears its synchronisers at once and is released through one in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.access_slice", "u_apb.access_field", "u_apb.access_clear"]
+reason = "the access fields are held on the APB side while the request is high, and the core takes them only when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.read_data"]
+reason = "the read data is held while the acknowledge is high, and the APB side takes it into prdata only once the synchronised acknowledge is seen"
