@@ -26,9 +26,11 @@ rtl_sources = $(shell test -f $(1) && python3 scripts/rtl_files.py $(1))
 
 FLOW_LIB = $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
-# The slice abstract stands for every slice of the top.
+# The slice abstract stands for every slice of the top. Until the slice is
+# routed it is written from the slice's clock tree stage, so that the top
+# balances its own tree to the slice's insertion.
 SLICE_VIEWS = $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib $(SLICE_DIR)/$(SLICE)_tt.lib $(SLICE_DIR)/$(SLICE)_ff.lib
-ABSTRACT_FROM = 3_place
+ABSTRACT_FROM ?= 4_cts
 
 SYNTH_BOXES_$(TOP)  = $(SLICE)
 SYNTH_LIBS_$(TOP)   = $(SLICE_DIR)/$(SLICE)_ss.lib
