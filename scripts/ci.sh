@@ -42,17 +42,28 @@ step top-coverage signoff run signoff/goshen_mtt.toml --only coverage -j 6 --out
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-fails
 
-# Flow at full size, as far as it goes
-step flow make place
+# Flow at full size, as far as it goes: both levels through the clock tree
+step flow make place cts-slice cts-top
 
 # Constraints and taps on the placed layouts
 step slice-early signoff run signoff/mtt_slice.toml --early build/mtt_slice/3_place.def --out build/ci/slice-early
 step top-early signoff run signoff/goshen_mtt.toml --early build/goshen_mtt/3_place.def --out build/ci/top-early
 
-# Own checks: floorplan and scan plan, their failing cases, equivalence
+# Own checks: floorplan and scan plan, clock taps, flat timing, clock
+# figures, cell shares and scan shift, each with its failing case
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-fails
+step taps make taps-top
+step taps-bad-input make taps-top-fails
+step flat-timing make flat-timing
+step clock-figures make clock-figures
+step cell-shares make cell-shares
+step scan-shift make scan-shift
+step analysis-bad-input make analysis-fails
+
+# Equivalence of the last netlists with the RTL, and its failing case
 step equivalence make eqcheck
+step equivalence-bad-input make eqcheck-fails
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"
