@@ -19,26 +19,31 @@ The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 
 ## State
 
-**Not signed off.** Both levels are placed at full size from a clean checkout,
-and the landing checks pass (commit 9371caa, with the mutant rows since
-dropped). Clock trees, routing, GDS, flat timing on extracted parasitics and
-the sign-off runs of both levels are open. The table names the commit of each
-figure.
+**Not signed off.** Both levels are built at full size from a clean
+checkout through placement and clock-tree synthesis, and the landing checks
+pass. Routing, GDS, flat timing on extracted parasitics and the sign-off
+runs of both levels are open. The table names the commit of each figure;
+figures at the clock tree stage rest on placement estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 900 ps | slice +46 ps placed (c2e7ecb), top +2.6 ps placed (0aaa9e4), ideal clocks | placement |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 900 ps | slice +46 ps placed (c2e7ecb), top +2.6 ps placed (0aaa9e4), ideal clocks; flat across both levels at the clock tree stage -0.9 ps on one scan hop (e63919f) | placement, flat timing |
+| Hold, FF, flat across both levels | 0 ps | +0.3 ps (e63919f) | flat timing |
 | Sustained rate, lowest burst port | 1,000 bursts per 1,000 cycles | 1,000 (0aaa9e4) | bench `workload` |
 | Latency, request to first burst | at most 14 cycles | 12 (0aaa9e4) | bench `latency` |
 | Uniform traffic, lowest port | no bound | 436 bursts per 1,000 cycles (0aaa9e4) | bench `uniform` |
-| Slice cells (planned 39,000) | at most 117,000 synthesized | 18,367 synthesized, 21,326 placed (c2e7ecb) | synthesis |
-| Top cells (planned 28,000) | at most 84,000 synthesized | 44,538 synthesized, 56,997 placed (0aaa9e4) | synthesis |
+| Clock insertion, clock pin to any flop, SS | at most 646 ps | 491.7 ps (e63919f) | clock figures |
+| Skew flat / within a slice, SS | 120 / 60 ps | 50.2 / 15.4 ps (e63919f) | clock figures |
+| Slice tap arrivals, SS and FF | within 15 ps | 0.9 ps at 236 ps, 0.8 ps at 167 ps (e63919f) | tap report |
+| Hold buffers | under 7% of cell area | slice 2.8%, top 2.6% (e63919f) | cell shares |
+| SLVT share | at most 28% of cells | slice 6.4%, top 6.8% (e63919f) | cell shares |
 | Slice utilization at the floorplan | 66% | 66.6% (c2e7ecb) | floorplan check |
 | Channels between slices | at most 10 um | 9.9 um (0aaa9e4) | floorplan check |
-| SLVT share | at most 28% of cells | slice 4.1%, top 6.0% (placed) | placement |
-| Static IR drop | 0.5% slice, 2.0% top | estimates only: slice 0.47%, top 1.35% | placement |
-| Clock insertion, skew, tap match, hold buffers | 646 ps, 120 and 60 ps, 15 ps, 7% | not built yet | |
+| Static IR drop | 0.5% slice, 2.0% top | estimates only: slice 0.47%, top 1.35% (0aaa9e4) | placement |
+| Slice cells (planned 39,000) | at most 117,000 synthesized | 18,367 synthesized, 21,326 placed (c2e7ecb) | synthesis |
+| Top cells (planned 28,000) | at most 84,000 synthesized | 44,538 synthesized, 56,997 placed (0aaa9e4) | synthesis |
 | Mutants caught | 85% of 30, 70% of 20 in control | both levels pass (9371caa) | sign-off mutants |
+| RTL coverage, lines and branches | 90% | 100% (fe669ff) | sign-off coverage |
 
 Open items stand in [signoff/pending](signoff/pending). Run records are in
 [runs/](runs/).
@@ -46,15 +51,18 @@ Open items stand in [signoff/pending](signoff/pending). Run records are in
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-uses. It runs the sign-off command's lock, design, bench and mutant checks at
-both levels, a four-state reset check, the flow at full size as far as it goes,
-the early sign-off runs on the placed layouts, the floorplan checks with their
-failing cases, and equivalence of the last netlists with the RTL. It closes
-with a count of passed and failed steps.
+uses. It runs the sign-off command's lock, design, bench, mutant and coverage
+checks at both levels, a four-state reset check, the flow at full size
+through the clock trees of both levels, the early sign-off runs on the placed
+layouts, and the project's own checks (floorplan, tap arrivals, flat timing
+across both levels, clock figures, cell shares, scan shift and equivalence of
+the last netlists with the RTL), each with a failing case. It closes with a
+count of passed and failed steps.
 
-`make place` builds both levels from the RTL to placed layouts under `build/`
-(make it a link to a folder outside the checkout). Stages are redone when the
-content of their inputs changes.
+`make place cts-slice cts-top` builds both levels from the RTL through their
+clock trees under `build/` (make it a link to a folder outside the checkout).
+Stages are redone when the content of their inputs changes. The integration
+notes are in [doc/integration.rst](doc/integration.rst).
 
 The project needs the installed sign-off command `signoff`, which is its
 sign-off, and the tools listed with their versions and steps in
