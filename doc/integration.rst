@@ -1,0 +1,85 @@
+.. ===========================================================================
+.. integration.rst : notes for chip integration
+.. ===========================================================================
+
+=============================
+Goshen-MTT Integration Notes
+=============================
+
+1 Hand-off Views
+================
+
+The block will be handed over as GDS, LEF, Liberty at SS, TT and FF, the
+final netlists of both levels, their parasitics and the constraints of the
+two modes. Routing and the final views are not built yet, so this section
+lists what the hand-off will hold. Flat timing of the block needs both
+netlists and the slice parasitics read once for each of ``u_slice0`` to
+``u_slice7``.
+
+2 Pins
+======
+
+Each interface group leaves the die on one edge. The following table gives
+the edges and layers.
+
+============================== ======= ============ =========================
+Group                          Edge    Layers       Order
+============================== ======= ============ =========================
+request ports of engines 0-7   west    M4, M6       engine 0 northmost
+burst ports of engines 0-7     east    M4, M6       engine 0 northmost
+update port                    south   M3, M5, M7   beside the clock pin
+APB, resets, scan              south   M3, M5, M7   beside the clock pin
+``clk``                        south   M7           die centre, in front of
+                                                    the middle channel
+============================== ======= ============ =========================
+
+The request and burst engines abut the west and east edges, so their pins
+face the block's pins with no routing between them.
+
+3 Clock and Port Timing
+=======================
+
+The clock pin feeds an H-tree in the spine, which reaches the eight slice
+clock pins with equal wire and buffers. The block's port registers are
+clocked at the mean arrival of the registers behind the clock pin. The port
+budgets of the specification count from that arrival:
+
+* request and burst ports 405 ps in and out, update port 450 ps, APB 4 ns
+  on ``pclk``;
+* the neighbouring engines and the context engine must clock their own
+  port registers at the same arrival as this block's, at SS and at FF.
+
+The following table gives the clock arrivals after the clock pin at the
+clock tree stage of both levels, on placement estimates (commit e63919f).
+They are to be taken again from the routed layouts.
+
+========================== ============ ============
+Figure                     SS           FF
+========================== ============ ============
+Slice clock pins (taps)    236 ps       167 ps
+Tap spread                 0.9 ps       0.8 ps
+Top registers, mean        452.8 ps     n/a
+All registers, mean        476.5 ps     304.6 ps
+========================== ============ ============
+
+An engine clocked earlier than this launches into the abutting port
+registers before they capture, and hold then fails at any frequency.
+
+4 Power
+=======
+
+The top's supply mesh on M8 and M9 is fed from an area array of bumps
+grown outward from the die centre, 36 um apart with 18 um pads,
+alternating VDD and VSS. The bump positions are written by the floorplan
+stage (``bumps.csv``). Static IR drop is shared as 2.0% for the top and
+0.5% for a slice.
+
+5 Resets, Scan and Modes
+========================
+
+``rst_n`` and ``presetn`` are asynchronous and active low, and the block
+synchronises each itself. The functional mode holds ``scan_en`` low. In
+the shift mode ``clk`` runs at 100 MHz with ``scan_en`` high, and the nine
+chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 7 through
+the top's own registers and chain k of each slice, and chain 8 through the
+``pclk`` registers. The tester's budget is 4 ns at each end of a chain.
