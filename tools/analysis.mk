@@ -159,6 +159,14 @@ scan-shift-top: $(SIM_CELLS) $(ANALYSIS_DIR)/inputs.txt
 # flop whose enable is tied low.
 CASES_DIR = $(ANALYSIS_DIR)/cases
 
+# A bad input must fail whatever the pending list holds, so each case is
+# judged against an empty list of its own.
+NO_PENDING = $(CASES_DIR)/no_pending
+
+$(NO_PENDING):
+	@mkdir -p $(@D)
+	@: > $@
+
 # Arguments: command, log, line that the failure must print
 define expect_failure
 	@if $(1) > $(2) 2>&1; then cat $(2); echo "check passed its bad input"; exit 1; fi
@@ -166,28 +174,28 @@ define expect_failure
 	@grep -q '$(3)' $(2) || { echo "check failed, but not with '$(3)'"; exit 1; }
 endef
 
-flat-timing-fails: $(ANALYSIS_DIR)/inputs.txt $$(call estimated,ss)
+flat-timing-fails: $(ANALYSIS_DIR)/inputs.txt $$(call estimated,ss) $(NO_PENDING)
 	@mkdir -p $(CASES_DIR)/flat
 	python3 tests/cases/flat_short_period.py constraints/goshen_mtt.func.sdc $(CASES_DIR)/flat/short_period.sdc
 	$(call flat_session,scripts/flat_timing.tcl,func_ss,$(CASES_DIR)/flat,SDC=$(CASES_DIR)/flat/short_period.sdc)
-	$(call expect_failure,python3 scripts/check_flat_timing.py $(CASES_DIR)/flat/flat_timing.txt,$(CASES_DIR)/flat/check.log,^FAIL flat_timing_func_ss_setup)
+	$(call expect_failure,python3 scripts/check_flat_timing.py --pending $(NO_PENDING) $(CASES_DIR)/flat/flat_timing.txt,$(CASES_DIR)/flat/check.log,^FAIL flat_timing_func_ss_setup)
 	@echo "flat timing failed on the short period, as it must"
 
 CLOCK_CASE_NETLIST = $(CASES_DIR)/clock/goshen_mtt_late_tap.v
 
-clock-figures-fails: $(ANALYSIS_DIR)/inputs.txt $$(call estimated,ss) $$(call estimated,ff)
+clock-figures-fails: $(ANALYSIS_DIR)/inputs.txt $$(call estimated,ss) $$(call estimated,ff) $(NO_PENDING)
 	@mkdir -p $(CASES_DIR)/clock
 	python3 tests/cases/clock_tap_late.py $(TOP_NETLIST) $(CLOCK_CASE_NETLIST)
 	$(call flat_session,scripts/clock_figures.tcl,func_ss,$(CASES_DIR)/clock/ss,TOP_NETLIST=$(CLOCK_CASE_NETLIST))
 	$(call flat_session,scripts/clock_figures.tcl,func_ff,$(CASES_DIR)/clock/ff,TOP_NETLIST=$(CLOCK_CASE_NETLIST))
-	$(call expect_failure,python3 scripts/check_clock_figures.py $(CASES_DIR)/clock/ss/clock_arrivals.txt \
+	$(call expect_failure,python3 scripts/check_clock_figures.py --pending $(NO_PENDING) $(CASES_DIR)/clock/ss/clock_arrivals.txt \
 	  $(CASES_DIR)/clock/ff/clock_arrivals.txt,$(CASES_DIR)/clock/check.log,^FAIL clock_taps_ff)
 	@echo "clock figures failed on the late slice clock, as they must"
 
-cell-shares-fails: $(ANALYSIS_DIR)/inputs.txt
+cell-shares-fails: $(ANALYSIS_DIR)/inputs.txt $(NO_PENDING)
 	@mkdir -p $(CASES_DIR)/cells
 	python3 tests/cases/cell_shares_heavy.py $(SLICE_NETLIST) $(CASES_DIR)/cells/mtt_slice_heavy.v
-	$(call expect_failure,$(call cell_shares,mtt_slice,$(CASES_DIR)/cells/mtt_slice_heavy.v),$(CASES_DIR)/cells/check.log,^FAIL cell_shares_mtt_slice_hold)
+	$(call expect_failure,$(call cell_shares,mtt_slice,$(CASES_DIR)/cells/mtt_slice_heavy.v) --pending $(NO_PENDING),$(CASES_DIR)/cells/check.log,^FAIL cell_shares_mtt_slice_hold)
 	@grep -q '^FAIL cell_shares_mtt_slice_slvt' $(CASES_DIR)/cells/check.log || { echo "no SLVT failure"; exit 1; }
 	@echo "cell shares failed on the heavy slice, as they must"
 
