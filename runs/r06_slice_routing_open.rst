@@ -41,8 +41,8 @@ for more tracks than a channel has at these widths.
 ======
 
 The channels need to be widened for the pin escape, either by a lower
-starting utilization or by narrower logic regions in front of the pins,
-and the write data of the four run banks can be shared on one bus, since
-an update writes one bank at a time. The cost of each in die area is to
-be weighed against the 66% target. Until the slice routes, the top is
+starting utilization or by narrower logic regions in front of the pins.
+The run banks already share one write-data bus, but it must still reach
+the pin edge of every bank. The cost of each change in die area is to be
+weighed against the 66% target. Until the slice routes, the top is
 built on slice views from the slice's clock tree stage.
