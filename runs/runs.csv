@@ -11,3 +11,5 @@ r04,goshen_mtt,4_cts,e6f66ab,0.0,0.0,5.6,,,,local trees fed from the branch poin
 r04,goshen_mtt,4_cts,2b86152,0.0,0.0,6.5,,,10641.5,chains ordered by clock leaf and delay cells for hold
 r04,goshen_mtt,6_final,2b86152,8.6,0.0,9.1,8,0,12152.8,routed on slice views from 4_cts
 r05,goshen_mtt,6_final,bc29a23,16.2,0.0,6.9,1,0,12171.4,clean build on slice views from 4_cts; scan runs and scan_en tree mended
+r06,mtt_slice,5_route,7aa0698+,,,,,6000,,66% utilization; not committed
+r06,mtt_slice,5_route,e63919f+,-196.6,,8.4,0,50,,64% utilization; best detailed route; not committed
