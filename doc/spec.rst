@@ -530,16 +530,16 @@ Item                               Value
 ================================== ================================
 Memories                           11,539 um2
 Cells, with scan flops             3,778 um2
-Utilization at the floorplan       64%, within 2 points of 66%
-Core area                          23,933 um2
+Utilization at the floorplan       66%
+Core area                          23,208 um2
 Core height                        168 um of column + 25 um of band,
                                    rounded up to 194.4 um
-Core width                         123.1 um
+Core width                         119.2 um
 ================================== ================================
 
-The starting utilization is 2 points below the 66% of the plan, because at
-66% the channels' wires to the memories left the detailed route with some
-6,000 violations.
+At 66% the channels' wires to the memories left the detailed route with
+some 6,000 violations, so the channel widths, and with them the starting
+utilization, are still open.
 
 12.2 Top
 --------
