@@ -6,7 +6,7 @@
 # that the floorplan wrote, with each slice drawing the planned power at
 # its M5 pins. Cell power is the typical corner's at a toggle rate of 0.1
 # on every input: an estimate ahead of the workload's activity, which
-# sign-off takes. Run from the repository: laypnr -exit flow/goshen_mtt/drop.tcl
+# sign-off takes. Run it from the repository in the placer.
 set level goshen_mtt
 set build_dir build/$level
 if {[info exists ::env(BUILD_DIR)]} {

@@ -2,8 +2,8 @@
 # taps.tcl : clock arrival at the slice clock pins, SS and FF
 # ===========================================================================
 
-# Run from the repository on a stage behind the tree:
-#   laypnr -exit flow/goshen_mtt/taps.tcl   (FROM_STAGE, default 4_cts)
+# Run from the repository on a stage behind the tree by make taps-top
+# (FROM_STAGE, default 4_cts).
 # A placed stage is timed on estimates, a routed one on extracted wires.
 # The run fails when the arrivals of either corner spread over 15 ps.
 set level goshen_mtt
