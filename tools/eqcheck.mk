@@ -165,4 +165,9 @@ eqcheck-fails:
 	  echo "eqcheck did not find the tied bst_valid register (exit $$status), see $(EQ_CASE_DIR)"; exit 1; fi; \
 	echo "eqcheck found the tied bst_valid register, as it must"
 
+# Names of the proofs by their purpose, for the landing checks
+.PHONY: equivalence equivalence-fails
+equivalence: eqcheck
+equivalence-fails: eqcheck-fails
+
 .DEFAULT_GOAL := $(EQ_GOAL)
