@@ -62,8 +62,8 @@ step scan-shift make scan-shift
 step analysis-bad-input make analysis-fails
 
 # Equivalence of the last netlists with the RTL, and its failing case
-step equivalence make eqcheck
-step equivalence-bad-input make eqcheck-fails
+step equivalence make equivalence
+step equivalence-bad-input make equivalence-fails
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"
