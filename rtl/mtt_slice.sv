@@ -58,6 +58,7 @@ module mtt_slice
 
   // Table clear
   logic       clear_active;
+  logic [3:0] clear_run_data;
   logic       clear_validity;
   logic [7:0] clear_address;
 
@@ -65,6 +66,7 @@ module mtt_slice
     .clk            (clk),
     .reset          (reset),
     .clear_active   (clear_active),
+    .clear_run_data (clear_run_data),
     .clear_validity (clear_validity),
     .clear_address  (clear_address),
     .tables_ready   (tables_ready)
@@ -264,6 +266,7 @@ module mtt_slice
     .bank_l           (bank_l),
     .level1_word      (level1_word),
     .clear_active     (clear_active),
+    .clear_run_data   (clear_run_data),
     .clear_address    (clear_address),
     .run_update       (run_update),
     .run_update_index (run_update_index),

@@ -17,6 +17,7 @@ module mtt_slice_level1
 
   // Run table port
   input  logic             clear_active,
+  input  logic [3:0]       clear_run_data,
   input  logic [7:0]       clear_address,
   input  logic             run_update,
   input  logic [9:0]       run_update_index,
@@ -68,7 +69,14 @@ module mtt_slice_level1
   logic [1:0] update_bank;
 
   assign update_bank    = run_update_index[1:0];
-  assign run_write_data = clear_active ? 128'd0 : run_update_word;
+  // Each quarter of the write data is cleared by its own copy of the
+  // clear register.
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      run_write_data[quarter*32 +: 32] = clear_run_data[quarter] ? 32'd0
+                                                                 : run_update_word[quarter*32 +: 32];
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
