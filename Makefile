@@ -26,11 +26,13 @@ rtl_sources = $(shell test -f $(1) && python3 scripts/rtl_files.py $(1))
 
 FLOW_LIB = $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
-# The slice abstract stands for every slice of the top. Until the slice is
-# routed it is written from the slice's clock tree stage, so that the top
-# balances its own tree to the slice's insertion.
+# The slice abstract stands for every slice of the top. It is written from
+# the routed slice with its extracted wires, so that the top balances its
+# own tree to the routed slice's insertion: a top balanced to the clock
+# tree stage's views misses hold on the final ones. ABSTRACT_FROM=4_cts
+# lets the top start before the slice is routed.
 SLICE_VIEWS = $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib $(SLICE_DIR)/$(SLICE)_tt.lib $(SLICE_DIR)/$(SLICE)_ff.lib
-ABSTRACT_FROM ?= 4_cts
+ABSTRACT_FROM ?= 6_final
 
 SYNTH_BOXES_$(TOP)  = $(SLICE)
 SYNTH_LIBS_$(TOP)   = $(SLICE_DIR)/$(SLICE)_ss.lib
@@ -47,7 +49,7 @@ LAYOUT_DEPS_$(TOP) += $(addprefix flow/$(TOP)/,pdn.tcl pins.tcl bumps.tcl scan.t
         check-floorplan check-floorplan-slice check-floorplan-top \
         check-floorplan-fails check-floorplan-fails-slice check-floorplan-fails-top
 
-all: place abstract-slice
+all: final-slice final-top
 
 place: place-slice place-top
 
@@ -85,6 +87,23 @@ $(BUILD)/%/cts.inputs.sha: $(BUILD)/%/3_place.odb $(FLOW_LIB) \
                            $(TOOL_FILES) FORCE
 	$(call write_hash,$(PNR))
 
+$(BUILD)/%/route.inputs.sha: $(BUILD)/%/4_cts.odb $(FLOW_LIB) \
+                             $$(wildcard flow/$$*/setup.tcl flow/$$*/clock.tcl) \
+                             $$(wildcard constraints/$$*.*.sdc) $$(LAYOUT_DEPS_$$*) \
+                             $(TOOL_FILES) FORCE
+	$(call write_hash,$(PNR))
+
+$(BUILD)/%/eco.inputs.sha: $(BUILD)/%/5_route.odb $(FLOW_LIB) \
+                           $$(wildcard flow/$$*/setup.tcl flow/$$*/clock.tcl) \
+                           $$(wildcard constraints/$$*.*.sdc) $$(LAYOUT_DEPS_$$*) \
+                           $(TOOL_FILES) FORCE
+	$(call write_hash,$(PNR))
+
+$(BUILD)/%/final.inputs.sha: $(BUILD)/%/5_eco.odb $(FLOW_LIB) flow/$$*/setup.tcl \
+                             $$(wildcard constraints/$$*.*.sdc) $$(LAYOUT_DEPS_$$*) \
+                             $(TOOL_FILES) FORCE
+	$(call write_hash,$(PNR))
+
 $(SLICE_DIR)/abstract.inputs.sha: $(SLICE_DIR)/$(ABSTRACT_FROM).odb $(FLOW_LIB) flow/$(SLICE)/setup.tcl \
                                   $(wildcard constraints/$(SLICE).*.sdc) $(TOOL_FILES) FORCE
 	$(call write_hash,$(PNR) $(ABSTRACT_FROM))
@@ -116,6 +135,35 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.inputs.sha
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.inputs.sha
 	$(call run_stage,cts)
 
+$(BUILD)/%/5_route.odb: $(BUILD)/%/route.inputs.sha
+	$(call run_stage,route)
+
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/eco.inputs.sha
+	$(call run_stage,eco)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/final.inputs.sha
+	$(call run_stage,final)
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+# The routed DEF with the kit's cell layouts and, at the top, the routed
+# slice's GDS. The memories have layout views only and stay empty cells.
+KIT_DIR   = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS  = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(KIT_DIR)/lef/$(ram).lef)
+KIT_GDS   = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_$(TOP) = $(SLICE_DIR)/$(SLICE).lef
+GDS_DEPS_$(TOP) = $(SLICE_DIR)/6_final.gds
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb scripts/def_gds.py $$(GDS_DEPS_$$*) $$(GDS_LEFS_$$*)
+	@start=$$(date +%s); \
+	python3 scripts/def_gds.py --def $(@D)/6_final.def --design $* --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(KIT_LEFS) $(GDS_LEFS_$*) --gds $(KIT_GDS) $(GDS_DEPS_$*) --allow-empty 'fakeram.*' \
+	  -o $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }; \
+	echo "$* gds: $$(( $$(date +%s) - start )) s"
+
 # ---------------------------------------------------------------------------
 # Slice abstract
 # ---------------------------------------------------------------------------
@@ -127,6 +175,36 @@ $(SLICE_VIEWS) &: $(SLICE_DIR)/abstract.inputs.sha
 	$(call run_stage,abstract,VIEW=ff FROM_STAGE=$(ABSTRACT_FROM),_ff)
 
 # ---------------------------------------------------------------------------
+# Top views for hand-off
+# ---------------------------------------------------------------------------
+TOP_VIEWS = $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/$(TOP)_ss.lib $(TOP_DIR)/$(TOP)_tt.lib $(TOP_DIR)/$(TOP)_ff.lib
+
+$(TOP_DIR)/abstract.inputs.sha: $(TOP_DIR)/6_final.odb $(FLOW_LIB) flow/$(TOP)/setup.tcl \
+                                $(wildcard constraints/$(TOP).*.sdc) $(SLICE_VIEWS) $(TOOL_FILES) FORCE
+	$(call write_hash,$(PNR) 6_final)
+
+$(TOP_VIEWS) &: $(TOP_DIR)/abstract.inputs.sha
+	$(call run_stage,abstract,VIEW=lef FROM_STAGE=6_final,_lef)
+	$(call run_stage,abstract,VIEW=ss FROM_STAGE=6_final,_ss)
+	$(call run_stage,abstract,VIEW=tt FROM_STAGE=6_final,_tt)
+	$(call run_stage,abstract,VIEW=ff FROM_STAGE=6_final,_ff)
+
+# ---------------------------------------------------------------------------
+# Hand-off and sign-off
+# ---------------------------------------------------------------------------
+# The hand-off folder holds the assembled GDS, the top's LEF and Liberty,
+# the netlists and extracted parasitics of both levels and the SDC of each
+# mode, with a list of their checksums.
+.PHONY: handoff signoff
+handoff: $(SLICE_DIR)/6_final.gds $(TOP_DIR)/6_final.gds $(TOP_VIEWS) $(SLICE_VIEWS) scripts/handoff.sh
+	bash scripts/handoff.sh $(BUILD)/handoff
+
+# Every level from the RTL to GDS, then the sign-off command on each level
+# in full and the project's own checks
+signoff:
+	bash scripts/signoff.sh
+
+# ---------------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------------
 # Drawn by OpenROAD from the DEF, since the router draws none.
@@ -135,15 +213,26 @@ $(BUILD)/%/place.png: $(BUILD)/%/3_place.odb flow/lib/picture.tcl
 	  openroad -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -20 $(@D)/picture.log; exit 1; }
 
+# The committed pictures of both routed levels (doc/pictures/README.rst)
+doc-pictures: $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb $(SLICE_VIEWS) flow/$(TOP)/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/6_final.def EXTRA_LEFS=$(SLICE_DIR)/$(SLICE).lef \
+	  IMAGE=doc/pictures/$(TOP).png RESOLUTION=0.9 \
+	  openroad -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_DIR)/picture_final.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/picture_final.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_DIR)/6_final.def EXTRA_LEFS= \
+	  IMAGE=doc/pictures/$(SLICE).png RESOLUTION=0.25 \
+	  openroad -no_splash -exit flow/$(TOP)/picture.tcl > $(SLICE_DIR)/picture_final.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/picture_final.log; exit 1; }
+
 # ---------------------------------------------------------------------------
 # Tap arrivals
 # ---------------------------------------------------------------------------
 # Arrival of the clock at each slice clock pin of the top at SS and FF, on
 # estimates up to the tree and on extracted wires once routed; the report
 # fails on a spread of over 15 ps.
-TAPS_FROM ?= 4_cts
+TAPS_FROM ?= 6_final
 
-.PHONY: cts-top taps-top
+.PHONY: cts-top taps-top route-slice final-slice route-top final-top doc-pictures
 taps-top: $(TOP_DIR)/$(TAPS_FROM).odb flow/$(TOP)/taps.tcl
 	BUILD_DIR=$(TOP_DIR) FROM_STAGE=$(TAPS_FROM) $(PNR) flow/$(TOP)/taps.tcl > $(TOP_DIR)/taps.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/taps.log; exit 1; }
@@ -184,7 +273,7 @@ check-floorplan-fails: check-floorplan-fails-slice check-floorplan-fails-top
 check-floorplan-fails-slice: $(SLICE_DIR)/3_place.odb
 	@mkdir -p $(SLICE_DIR)/cases
 	python3 tests/cases/pin_north.py $(SLICE_DIR)/3_place.def $(SLICE_DIR)/cases/pin_north.def
-	@if $(CHECK_SLICE) --placed $(SLICE_DIR)/cases/pin_north.def > $(SLICE_DIR)/cases/pin_north.log; then \
+	@if $(CHECK_SLICE) --placed $(SLICE_DIR)/cases/pin_north.def --pending /dev/null > $(SLICE_DIR)/cases/pin_north.log; then \
 	  echo "check passed a pin on the north edge"; exit 1; fi
 	@grep '^FAIL pins on south edge' $(SLICE_DIR)/cases/pin_north.log
 	@echo "check failed on the moved pin, as it must"
@@ -210,6 +299,8 @@ synth-slice:     $(SLICE_DIR)/1_synth.v
 floorplan-slice: $(SLICE_DIR)/2_floorplan.odb
 place-slice:     $(SLICE_DIR)/3_place.odb
 cts-slice:       $(SLICE_DIR)/4_cts.odb
+route-slice:     $(SLICE_DIR)/5_route.odb
+final-slice:     $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds
 abstract-slice:  $(SLICE_VIEWS)
 picture-slice:   $(SLICE_DIR)/place.png
 
@@ -217,6 +308,8 @@ synth-top:       $(TOP_DIR)/1_synth.v
 floorplan-top:   $(TOP_DIR)/2_floorplan.odb
 place-top:       $(TOP_DIR)/3_place.odb
 cts-top:         $(TOP_DIR)/4_cts.odb
+route-top:       $(TOP_DIR)/5_route.odb
+final-top:       $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 picture-top:     $(TOP_DIR)/place.png
 
 clean-slice:

@@ -20,6 +20,7 @@ if {[info exists ::env(SLICE_DIR)]} {
 set extra_lefs [list $slice_dir/$slice_master.lef]
 set extra_libs [dict create \
   ss [list $slice_dir/${slice_master}_ss.lib] \
+  tt [list $slice_dir/${slice_master}_tt.lib] \
   ff [list $slice_dir/${slice_master}_ff.lib]]
 
 # ---------------------------------------------------------------------------
@@ -116,7 +117,3 @@ set hold_margin         10
 # tenth 8 edges were left over, all with free tracks, and detailed routing
 # closed without a violation.
 set route_layer_adjustment 0.10
-
-# Fillers of every flavour, since a gap takes the implant of its neighbours
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -41,6 +41,11 @@ if {[scan $from %d] >= 4} {
   set_propagated_clock [all_clocks]
 }
 
-set_wire_parasitics
-estimate_parasitics -placement
+# A routed block gives its extracted wires, an earlier stage estimates.
+if {[file exists $build_dir/$from.spef]} {
+  read_spef $build_dir/$from.spef
+} else {
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$view $build_dir/${design}_$view.lib

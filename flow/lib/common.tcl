@@ -125,3 +125,71 @@ proc find_macro {master_pattern name_pattern} {
 proc snap {microns step} {
   return [expr {floor($microns / $step + 1e-9) * $step}]
 }
+
+# ---------------------------------------------------------------------------
+# Held nets
+# ---------------------------------------------------------------------------
+# A port held by case analysis (scan_en) has its tree's slew untimed, so
+# repair shrinks that tree's buffers, while sign-off times the slew all the
+# same. The tree is mended here with the case lifted and a share of the
+# slew limit in hand, legalised, and its buffers kept from later repair.
+proc mend_held_tree {port margin} {
+  unset_case_analysis [get_ports $port]
+  repair_design -slew_margin $margin
+  set_case_analysis 0 [get_ports $port]
+  detailed_placement
+  global_connect
+
+  set nets [list [[[block] findBTerm $port] getNet]]
+  set kept 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      $inst setDoNotTouch 1
+      lappend nets [[$inst findITerm Y] getNet]
+      incr kept
+    }
+  }
+  puts "mend_held_tree: $kept cells of the $port tree kept"
+  return $kept
+}
+
+# Slew and capacitance of every pin with the held ports' cases lifted, so
+# that the held trees are judged as sign-off judges them
+proc report_held_slew {file ports} {
+  foreach port $ports {
+    unset_case_analysis [get_ports $port]
+  }
+  tee -file $file [list report_check_types -max_slew -max_capacitance -violators -digits 1]
+  tee -file $file -append [list report_check_types -max_slew -max_capacitance -digits 1]
+  foreach port $ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Routing results
+# ---------------------------------------------------------------------------
+# The router's report lists one violation to a 'violation type' line.
+proc route_violations {file} {
+  if {![file exists $file]} {
+    error "no violation report $file"
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Worst slack in ps, max (setup) or min (hold), over every corner loaded
+proc worst_slack {kind} {
+  with_output_to_variable text [list report_worst_slack -$kind -digits 2]
+  if {![regexp {worst slack (?:max|min) ([-0-9.eE+]+)} $text -> slack]} {
+    error "worst_slack: no figure in '$text'"
+  }
+  return $slack
+}

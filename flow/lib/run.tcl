@@ -36,8 +36,17 @@ set hold_cells        {}
 
 # Routing
 set route_layer_adjustment 0.25
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fillers of every flavour, since a gap takes the implant of its neighbours
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route_options {}
+set clock_route_layers {}
+set route_repair_timing 1
+set eco_setup_margin 5
+
+# Ports held by case analysis in the functional mode, whose trees the
+# final stage reports with the case lifted
+set held_ports {scan_en}
 
 source flow/lib/kit.tcl
 source flow/lib/common.tcl
@@ -92,9 +101,19 @@ switch $stage {
     save_stage 5_route
     report_stage 5_route global_routing
   }
-  final {
+  eco {
     set clock_tree_built 1
     load_stage 5_route both
+    set_wire_parasitics
+    source flow/$level/clock.tcl
+    source flow/lib/eco.tcl
+    save_stage 5_eco
+    report_stage 5_eco none
+  }
+  final {
+    set clock_tree_built 1
+    load_stage 5_eco both
+    set_wire_parasitics
     source flow/lib/final.tcl
   }
   abstract {

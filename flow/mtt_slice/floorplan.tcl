@@ -51,6 +51,9 @@ foreach {orient macros} $columns {
   set height 0.0
   set width 0.0
   foreach inst $macros {
+    if {$height > 0} {
+      set height [expr {$height + $macro_stack_gap}]
+    }
     set height [expr {$height + [um [[$inst getMaster] getHeight]]}]
     set width [expr {max($width, [um [[$inst getMaster] getWidth]])}]
   }
@@ -107,9 +110,10 @@ foreach {orient macros} $columns {
     set y [expr {$top - $height}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus LOCKED
-    set top $y
+    set bottom $y
+    set top [expr {$y - $macro_stack_gap}]
   }
-  lappend column_boxes [list $x $top [expr {$x + $width}] $core_top]
+  lappend column_boxes [list $x $bottom [expr {$x + $width}] $core_top]
   if {$index < 3} {
     set channel [expr {$spare * [lindex $shares $index] / $share_sum}]
     set x [expr {ceil(($x + $width + $channel) / $column_grid) * $column_grid}]
@@ -174,6 +178,26 @@ channel_region middle_channel \
 channel_region east_channel \
   [list [list [expr {$middle_east_right + $macro_halo}] $low [expr {$east_left - $macro_halo}] $high]] \
   $east_channel_cells
+
+# ---------------------------------------------------------------------------
+# Column corners
+# ---------------------------------------------------------------------------
+# Every wire to a column's lowest pins and every net that enters its
+# channel turns at the column's corner on the pin side, where the routes
+# crowded most (up to 145% of the tracks) and the detailed route and its
+# ECOs left their violations. The placer keeps cells out of a box in the
+# pin band below each such corner. The box is soft, because the row ends'
+# fixed cells stand in it.
+if {[llength $corner_keepout]} {
+  lassign $corner_keepout keep_x keep_y
+  foreach {orient macros} $columns box $column_boxes {
+    lassign $box left bottom right
+    set edge [expr {$orient eq "FN" ? $right : $left}]
+    set keepout [odb::dbBlockage_create [block] [dbu [expr {$edge - $keep_x}]] \
+      [dbu [expr {$bottom - $keep_y}]] [dbu [expr {$edge + $keep_x}]] [dbu $bottom]]
+    $keepout setSoft
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Rows and taps

@@ -11,7 +11,7 @@ set sdc_files {
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-set utilization     0.66
+set utilization     0.60
 set pin_band        25.0
 set min_channel     8.0
 
@@ -25,6 +25,15 @@ set edge_margin_x   0.432
 set edge_margin_y   0.27
 set tap_distance    25
 set macro_halo      1.08
+
+# Macros stacked in a column stand apart: abutting, the lower one's top
+# VDD stripe came within 0.048 um of the upper one's VSS stripe on M4, and
+# wires to the upper one's lowest pins broke spacing to the lower one.
+set macro_stack_gap 0.48
+
+# Placement kept out of the pin band below each column's pin-side corner
+# (half width, height)
+set corner_keepout  {3.0 4.0}
 set pin_layer       M5
 set pin_pitch       0.192
 set strap_width     0.216
@@ -65,3 +74,8 @@ set hold_margin       6
 # Routing
 # ---------------------------------------------------------------------------
 set route_layer_adjustment 0.25
+
+# Clock nets on M4 and M5, as their estimate assumes: left to any layer,
+# they spread the flops' arrivals by 44 ps at SS once routed, against 23
+# ps at the tree, and setup missed by 81 ps, against 47 ps on M4 and M5.
+set clock_route_layers M4-M5

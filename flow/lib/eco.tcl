@@ -1,0 +1,102 @@
+# ===========================================================================
+# eco.tcl : timing repair on the extracted routed database
+# ===========================================================================
+
+# Slew, capacitance, setup and hold are read on the extracted wires and
+# repaired in place: fillers out, the repairs, the changed cells
+# legalised, the wires of every net whose pins changed or moved destroyed
+# and routed again, fillers back. Setup is repaired where it has under
+# eco_setup_margin in hand, since sign-off's extraction reads up to 1 ps
+# apart.
+
+proc extract_routed {file} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $file
+  }
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+if {[set violations [route_violations $build_dir/5_route.drc.rpt]]} {
+  error "eco: the route left $violations violations, listed in $build_dir/5_route.drc.rpt"
+}
+extract_routed $build_dir/5_eco_in.spef
+set setup_slack [worst_slack max]
+set hold_slack [worst_slack min]
+puts "eco: extracted setup $setup_slack ps, hold $hold_slack ps"
+set before [net_pins]
+remove_fillers
+
+# Slew and capacitance, with the held ports' cases lifted: the held trees
+# read their slews well over the placement's estimate once routed (505 ps
+# at 320 at one build), and sign-off times them all the same.
+foreach port $held_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin 5 -cap_margin 5
+foreach port $held_ports {
+  set_case_analysis 0 [get_ports $port]
+}
+
+if {$setup_slack < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+}
+
+# Hold repair pads every endpoint that meets hold narrowly, so it runs
+# only where hold misses.
+if {[worst_slack min] < 0} {
+  set before_hold [lmap inst [[block] getInsts] { $inst getName }]
+  repair_timing -hold -hold_margin 0
+  write_hold_cells $before_hold $build_dir/5_eco.hold_cells
+}
+detailed_placement
+check_placement -verbose
+global_connect
+
+set after [net_pins]
+set changed 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set wire [[[block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets changed"
+
+filler_placement $fill_cells
+global_connect
+if {$changed} {
+  set_routing_layers -signal $signal_layers
+  if {[llength $clock_route_layers]} {
+    set_routing_layers -clock $clock_route_layers
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/5_eco.drc.rpt -verbose 1 {*}$route_options
+  set violations [route_violations $build_dir/5_eco.drc.rpt]
+} else {
+  set violations [route_violations $build_dir/5_route.drc.rpt]
+}
+
+puts "eco: $violations violations left by detailed routing"
+set handle [open $build_dir/5_eco.violations w]
+puts $handle $violations
+close $handle
