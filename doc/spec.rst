@@ -529,17 +529,23 @@ gives the derivation for 32 contexts.
 Item                               Value
 ================================== ================================
 Memories                           11,539 um2
-Cells, with scan flops             3,778 um2
-Utilization at the floorplan       66%
-Core area                          23,208 um2
-Core height                        168 um of column + 25 um of band,
-                                   rounded up to 194.4 um
-Core width                         119.2 um
+Cells, with scan flops             3,768 um2
+Utilization at the floorplan       60.5% (target 66%)
+Core area                          25,530 um2
+Core height                        169 um of column (two 0.48 um
+                                   gaps between stacked memories)
+                                   + 25 um of band, rounded up to
+                                   194.4 um
+Core width                         131.3 um
 ================================== ================================
 
 At 66% the channels' wires to the memories left the detailed route with
-some 6,000 violations, so the channel widths, and with them the starting
-utilization, are still open.
+some 6,000 violations, and at 64% with 50 to 700. The slice is therefore
+built at 60.5%, which routes clean, and the 66% target stays open. Stacked
+memories stand 0.48 um apart, since abutting, one memory's top supply
+stripe comes within 0.048 um of the next one's on M4. No cell is placed in
+a box of 6 x 4 um in the pin band below each column's pin-side corner,
+where every wire into a channel turns and the routes were most crowded.
 
 12.2 Top
 --------

@@ -7,6 +7,9 @@ import argparse
 import os
 import re
 import sys
+from pathlib import Path
+
+from pending import read_pending
 
 KIT_LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 KIT_LEFS = [
@@ -185,16 +188,28 @@ def pin_box(pin):
 # Checks
 # ---------------------------------------------------------------------------
 class Report:
-    def __init__(self):
+    """A miss is LISTED where signoff/pending holds floorplan_slice_NAME;
+    a listed item that passes fails, so that the row is taken out."""
+
+    def __init__(self, listed=None):
         self.failed = 0
         self.passed = 0
+        self.listed = listed or {}
 
     def item(self, ok, name, detail):
-        print("%-4s %-26s %s" % ("PASS" if ok else "FAIL", name, detail))
-        if ok:
+        key = "floorplan_slice_" + name.replace(" ", "_")
+        if key in self.listed and ok:
+            print("%-4s %-26s %s, but %s is still listed in signoff/pending" % ("FAIL", name, detail, key))
+            self.failed += 1
+        elif key in self.listed:
+            print("%-4s %-26s %s (%s)" % ("LISTED", name, detail, key))
             self.passed += 1
         else:
-            self.failed += 1
+            print("%-4s %-26s %s" % ("PASS" if ok else "FAIL", name, detail))
+            if ok:
+                self.passed += 1
+            else:
+                self.failed += 1
 
 
 def find_macros(design, sizes):
@@ -336,7 +351,7 @@ def trace_chains(design, chains):
                 continue
             visited.add(current)
             for comp, pin in design["nets"][current]:
-                if comp != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(comp, "")):
+                if comp != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", masters.get(comp, "")):
                     pending.append(net_of.get((comp, "Y")))
                 else:
                     found.append((comp, pin))
@@ -382,8 +397,9 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--setup", required=True, help="the level's setup.tcl")
+    parser.add_argument("--pending", default="signoff/pending", help="listed misses")
     args = parser.parse_args()
-    report = Report()
+    report = Report(read_pending(Path(args.pending)))
     try:
         sizes = read_lef_sizes([os.path.join(KIT_LEF_DIR, name) for name in KIT_LEFS])
         check(read_def(args.floorplan), read_def(args.placed), read_settings(args.setup), sizes, report)
