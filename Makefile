@@ -2,7 +2,9 @@
 # Makefile : synthesis and layout stages of both levels
 # ===========================================================================
 
-THREADS   ?= 8
+# The router's results depend on the thread count, which is part of every
+# stage's input hash: the committed figures come from 12.
+THREADS   ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME THREADS
 

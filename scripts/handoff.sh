@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# handoff.sh : collect the hand-off views of the routed unit
+# ===========================================================================
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out="$1"
+rm -rf "$out"
+mkdir -p "$out"/{gds,lef,lib,netlist,spef,sdc}
+
+# Assembled layout and the top's views
+cp build/goshen_mtt/6_final.gds "$out/gds/goshen_mtt.gds"
+cp build/goshen_mtt/goshen_mtt.lef "$out/lef/"
+for corner in ss tt ff; do
+    cp build/goshen_mtt/goshen_mtt_$corner.lib "$out/lib/"
+done
+
+# Both levels: routed netlist, extracted parasitics, constraints by mode
+for level in goshen_mtt mtt_slice; do
+    cp build/$level/6_final.v "$out/netlist/$level.v"
+    cp build/$level/6_final.spef "$out/spef/$level.spef"
+    for mode in func shift; do
+        cp constraints/$level.$mode.sdc "$out/sdc/"
+    done
+done
+
+# The slice's own views, for flat timing of the assembled unit
+cp build/mtt_slice/mtt_slice.lef "$out/lef/"
+for corner in ss tt ff; do
+    cp build/mtt_slice/mtt_slice_$corner.lib "$out/lib/"
+done
+
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+if [ -n "$(git status --porcelain 2>/dev/null)" ]; then
+    commit="$commit (with uncommitted changes)"
+fi
+( cd "$out" && { echo "# hand-off views built from commit $commit"; find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > MANIFEST )
+echo "hand-off in $out from commit $commit:"
+cat "$out/MANIFEST"
