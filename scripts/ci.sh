@@ -26,28 +26,49 @@ step() {
     fi
 }
 
+# Flow at full size through detailed routing and GDS at both levels, in
+# the background beside the checks that need no layout. Its threads are
+# pinned to the Makefile's 12, with which the committed figures were
+# built, since the router's results depend on the thread count.
+flow_started=$SECONDS
+( make final-slice final-top > build/ci/flow.log 2>&1; echo $? > build/ci/flow.status ) &
+flow_job=$!
+
+flow_done() {
+    wait "$flow_job"
+    echo "flow: $((SECONDS - flow_started)) s in all"
+    cat build/ci/flow.log | grep -E '^(mtt_slice|goshen_mtt) ' || true
+    [ "$(cat build/ci/flow.status 2>/dev/null)" = 0 ] || { tail -n 40 build/ci/flow.log; return 1; }
+}
+
 # Function: lock, design and bench at both levels
 step slice-function signoff run signoff/mtt_slice.toml --only lock,design,bench --out build/ci/slice-function
 step top-function signoff run signoff/goshen_mtt.toml --only lock,design,bench --out build/ci/top-function
 
 # Mutants at both levels; misses stand in signoff/pending
-step slice-mutants signoff run signoff/mtt_slice.toml --only mutants -j 6 --out build/ci/slice-mutants
-step top-mutants signoff run signoff/goshen_mtt.toml --only mutants -j 6 --out build/ci/top-mutants
+step slice-mutants signoff run signoff/mtt_slice.toml --only mutants -j 4 --out build/ci/slice-mutants
+step top-mutants signoff run signoff/goshen_mtt.toml --only mutants -j 4 --out build/ci/top-mutants
 
 # Coverage of the RTL by the bench at both levels
-step slice-coverage signoff run signoff/mtt_slice.toml --only coverage -j 6 --out build/ci/slice-coverage
-step top-coverage signoff run signoff/goshen_mtt.toml --only coverage -j 6 --out build/ci/top-coverage
+step slice-coverage signoff run signoff/mtt_slice.toml --only coverage -j 4 --out build/ci/slice-coverage
+step top-coverage signoff run signoff/goshen_mtt.toml --only coverage -j 4 --out build/ci/top-coverage
 
 # Four-state reset check and its failing case
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-fails
 
-# Flow at full size, as far as it goes: both levels through the clock tree
-step flow make place cts-slice cts-top
+# Flow results: the stages ran without error, and the router left no
+# violation (the route stage fails on any)
+step flow flow_done
 
 # Constraints and taps on the placed layouts
 step slice-early signoff run signoff/mtt_slice.toml --early build/mtt_slice/3_place.def --out build/ci/slice-early
 step top-early signoff run signoff/goshen_mtt.toml --early build/goshen_mtt/3_place.def --out build/ci/top-early
+
+# The routed layouts: placement, macros, supply grid, routing, constraints
+# and slack, where a miss that signoff/pending does not list fails
+step slice-routed signoff run signoff/mtt_slice.toml --only placement,macros,grid,routing,constrained,slack -j 8 --out build/ci/slice-routed
+step top-routed signoff run signoff/goshen_mtt.toml --only placement,macros,grid,routing,constrained,slack -j 8 --out build/ci/top-routed
 
 # Own checks: floorplan and scan plan, clock taps, flat timing, clock
 # figures, cell shares and scan shift, each with its failing case
