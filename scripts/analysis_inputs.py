@@ -42,10 +42,13 @@ def choose(level, corner, analysis):
         return {"netlist": netlist, "spef": spef, "stage": "6_final", "tree": 1,
                 "source": "extracted by sign-off"}
 
+    # The final stage extracts before it saves its database, so its SPEF is
+    # known by being newer than the stage's input, the ECO database.
     netlist = BUILD / level / "6_final.v"
+    eco_odb = BUILD / level / "5_eco.odb"
     for name in (f"6_final_{corner}.spef", f"6_final_{SIGNOFF_CORNERS[corner]}.spef", "6_final.spef"):
         spef = BUILD / level / name
-        if netlist.exists() and spef.exists() and newer(spef, final_odb):
+        if netlist.exists() and spef.exists() and newer(spef, eco_odb) and newer(netlist, spef):
             return {"netlist": netlist, "spef": spef, "stage": "6_final", "tree": 1,
                     "source": "extracted by the flow"}
 

@@ -58,6 +58,8 @@ def read_results(path):
             found["hops_expected"] = int(words[1])
         elif key == "hop" and len(words) == 6:
             found["hops"].append((words[1], words[2], float(words[3])))
+        elif key == "held" and len(words) == 7 and words[1].isdigit():
+            found["held"] = int(words[1])
         elif key == "end" and len(words) == 1:
             found["end"] = True
         else:
@@ -65,6 +67,8 @@ def read_results(path):
     for name in ("mode", "clocks", "instances", "end"):
         if name not in found:
             raise Unreadable(f"{path}: no '{name}' line, so the run did not finish")
+    if found["mode"] == "func" and not found.get("held"):
+        raise Unreadable(f"{path}: the slices' scan inputs were not held in the functional mode")
     return found
 
 

@@ -23,6 +23,15 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 }
 result instances [llength [get_cells -hierarchical *]] unannotated $unannotated partial $partial
 
+# In the functional mode scan_en holds every scan mux on its data input, so
+# the hops from one slice's lockup latch into the next slice carry no
+# functional path. The slices' scan inputs are held at 0 there, as the
+# top's sign-off configuration holds them; the shift mode times the hops.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_pins [lmap slice $slices { string cat $slice "/scan_in\[*\]" }]]
+  result held [llength [get_pins [lmap slice $slices { string cat $slice "/scan_in\[*\]" }]]] slice scan inputs at 0
+}
+
 # ---------------------------------------------------------------------------
 # Worst path of a search
 # ---------------------------------------------------------------------------
