@@ -137,6 +137,11 @@ macro_mw = { fakeram_256x128 = 0.02, fakeram7_64x256 = 0.02 }
 # ---------------------------------------------------------------------------
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup*"]
+reason = "a lockup latch ends each of the slice's eight scan chains, added with the chains, so that a hop to the next slice has half a period of hold margin"
+
+[[allow]]
 what   = "constant_output"
 names  = ["bst_data[95]", "bst_data[96]", "bst_data[97]", "bst_data[98]", "bst_data[99]", "bst_data[100]", "bst_data[101]", "bst_data[102]", "bst_data[103]", "bst_data[104]", "bst_data[105]", "bst_data[106]", "bst_data[107]", "bst_data[108]", "bst_data[109]", "bst_data[110]", "bst_data[111]"]
 reason = "burst bits 111 to 95 are reserved and zero by the specification"
