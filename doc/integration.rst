@@ -49,17 +49,18 @@ budgets of the specification count from that arrival:
 * the neighbouring engines and the context engine must clock their own
   port registers at the same arrival as this block's, at SS and at FF.
 
-The following table gives the clock arrivals after the clock pin at the
-clock tree stage of both levels, on placement estimates (commit e63919f).
-They are to be taken again from the routed layouts.
+The following table gives the clock arrivals after the clock pin in the
+routed layouts of both levels, timed flat on their extracted parasitics
+(layout of commit b228dd6, figures of commit 6a0e7ee).
 
 ========================== ============ ============
 Figure                     SS           FF
 ========================== ============ ============
-Slice clock pins (taps)    236 ps       167 ps
-Tap spread                 0.9 ps       0.8 ps
-Top registers, mean        452.8 ps     n/a
-All registers, mean        476.5 ps     304.6 ps
+Slice clock pins (taps)    228 to 231   162 to 166
+                           ps           ps
+Tap spread                 3.6 ps       3.2 ps
+Top registers, mean        457.0 ps     n/a
+All registers, mean        483.4 ps     309.3 ps
 ========================== ============ ============
 
 An engine clocked earlier than this launches into the abutting port

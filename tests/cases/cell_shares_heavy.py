@@ -16,6 +16,9 @@ counter = {"cells": 0, "turned": 0}
 
 
 def to_slvt(match):
+    # Fillers and taps of a routed netlist are not counted as cells.
+    if re.match(r"\s*(FILLER|TAPCELL|DECAP)", match.group(1)):
+        return match.group(0)
     counter["cells"] += 1
     if counter["cells"] % 5 >= 2:
         return match.group(0)
