@@ -655,3 +655,12 @@ landing FIFO is written at B+1, the engine's arbiter pops it and sets the
 credit flop at B+2, the slice registers it at B+3 and sends with it at
 B+4. ``BST_CREDITS`` = 6 leaves two spare for arbiters that alternate
 between slices.
+
+17 RTL Freeze
+=============
+
+The RTL is frozen at commit f27f94a, whose change (four copies of the
+table-clear register for the run banks' write data) was called for by the
+routed slice's timing. Both levels have since been routed, extracted and
+proved equal to this RTL. A later change to the RTL needs a reason from a
+report, a review or a failing test, given in its commit.

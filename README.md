@@ -31,6 +31,9 @@ landing checks run are recorded in
 sign-off run is open. Each open item stands in
 [signoff/pending](signoff/pending) with its figure and cause.
 
+The RTL is frozen at commit f27f94a (specification, section 17): a later
+RTL change needs a reason from a report, a review or a failing test.
+
 The layout figures below come from the build of commit b228dd6's flow
 scripts (unchanged in later commits), own checks from commit 6a0e7ee.
 
