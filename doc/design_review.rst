@@ -165,8 +165,9 @@ top-level testbench (``+test=NAME``) or flow runs recorded in runs/.
      - The slice keeps a macro-free band of at least 25 um along its pin
        edge for all east-west wiring, with narrower channels between the
        macro columns. The outline, die and clock tree follow from it.
-     - Run: slice floorplan check (macro-free band, channel widths);
-       slice routing still open (runs/)
+     - Run: slice floorplan check (macro-free band, channel widths); the
+       slice routes with no violation at 60.5% utilization (run r07), and
+       the 66% target stays open in the pending list
 
 2 Checked and Sound
 ===================
