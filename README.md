@@ -22,16 +22,14 @@ integration [doc/integration.rst](doc/integration.rst).
 
 **Not signed off.** Both levels are built from the RTL through routing, a
 routed ECO, extraction and GDS, and the hand-off views are written
-(`make handoff`). The slice routes with no violation and meets setup and
-hold on its extracted wires. Its whole sign-off run on that layout passed
-26 checks and failed only structure, on the chains' eight lockup latches,
-which the configuration did not yet allow; with them allowed the structure
-check passes ([runs/signoff_mtt_slice.txt](runs/signoff_mtt_slice.txt),
-[runs/signoff_mtt_slice_structure.txt](runs/signoff_mtt_slice_structure.txt)).
-The top routes with no violation; its whole sign-off run is open, and the
-landing checks run its placement, macro, grid, routing, constraint and
-slack checks. Each open item stands in [signoff/pending](signoff/pending)
-with its figure and cause.
+(`make handoff`). The slice is signed off: its whole sign-off run on the
+routed slice gave SIGNOFF PASS
+([runs/signoff_mtt_slice.txt](runs/signoff_mtt_slice.txt)). The top routes
+with no violation; its whole sign-off run is open, and the landing checks
+run its placement, macro, grid, routing, constraint and slack checks, where
+the functional timing of the scan hops between slices misses setup by
+15.0 ps. Each open item stands in [signoff/pending](signoff/pending) with
+its figure and cause.
 
 The RTL is frozen at commit f27f94a (specification, section 17): a later
 RTL change needs a reason from a report, a review or a failing test.
@@ -41,8 +39,8 @@ scripts (unchanged in later commits), own checks from commit 6a0e7ee.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty, slice | 900 ps | setup +7.7 ps, hold +5.7 ps in sign-off (a599dcb); +8.6 / +7.6 ps in the flow (b228dd6) | sign-off slack, flow final stage |
-| Core clock, top (slices as their routed views) | 900 ps | setup -15.5 ps on the functional timing of scan hops between slices, which sign-off holds; hold +7.2 ps (b228dd6) | flow final stage |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty, slice | 900 ps | setup +7.7 ps, hold +5.7 ps in sign-off (62510a8); +8.6 / +7.6 ps in the flow (b228dd6) | sign-off slack, flow final stage |
+| Core clock, top (slices as their routed views) | 900 ps | setup -15.0 ps in sign-off on the functional timing of scan hops between slices, listed (049dd1a); hold +5.4 ps at FF (049dd1a) | sign-off slack |
 | Flat timing across both levels, extracted, func SS setup | 0 ps | -6.2 ps at bst_ready[6] into a burst port's clock gate (6a0e7ee), listed | flat timing |
 | Flat hold, FF, both modes | 0 ps | +2.5 ps (6a0e7ee) | flat timing |
 | Sustained rate, lowest burst port | 1,000 bursts per 1,000 cycles | 1,000 (23fe2d6) | bench `workload` |
@@ -53,8 +51,8 @@ scripts (unchanged in later commits), own checks from commit 6a0e7ee.
 | Slice tap arrivals, SS and FF | within 15 ps | 3.6 ps at 231 ps, 3.2 ps at 165 ps (6a0e7ee) | tap report |
 | Hold buffers | under 7% of cell area | slice 4.77%, top 4.68% (6a0e7ee) | cell shares |
 | SLVT share | at most 28% of cells | slice 9.9%, top 11.6% (6a0e7ee) | cell shares |
-| Static IR drop, slice | 0.5% (of 2.5% per rail) | 0.30% in sign-off (a599dcb) | sign-off ir |
-| Slice power, workload | no bound | 34.0 mW in sign-off (a599dcb) | sign-off power |
+| Static IR drop, slice | 0.5% (of 2.5% per rail) | 0.30% in sign-off (62510a8) | sign-off ir |
+| Slice power, workload | no bound | 34.0 mW in sign-off (62510a8) | sign-off power |
 | Slice utilization at the floorplan | 66% | 60.5% (b228dd6), listed | floorplan check |
 | Channels between slices | at most 10 um | 9.9 um (0aaa9e4) | floorplan check |
 | Router violations | 0 | slice 0, top 0 (b228dd6) | flow route and ECO stages |
