@@ -61,14 +61,36 @@ step xcheck-bad-input make xcheck-fails
 # violation (the route stage fails on any)
 step flow flow_done
 
+# The top's constraint and slack checks on the routed layout take about an
+# hour, so they run in the background beside the rest. Its grid, routing,
+# placement and macro checks, which take over an hour more, run in the
+# whole sign-off run of make signoff and not here.
+top_routed() {
+    signoff run signoff/goshen_mtt.toml --only constrained,slack -j 8 --out build/ci/top-routed \
+        > build/ci/top-routed.out 2>&1
+    echo $? > build/ci/top-routed.status
+}
+top_routed_job=
+
+top_routed_done() {
+    [ -n "$top_routed_job" ] || { echo "top-routed: never started (the flow failed)"; return 1; }
+    wait "$top_routed_job"
+    cat build/ci/top-routed.out
+    [ "$(cat build/ci/top-routed.status 2>/dev/null)" = 0 ]
+}
+
+if [ "$(cat build/ci/flow.status 2>/dev/null)" = 0 ]; then
+    top_routed &
+    top_routed_job=$!
+fi
+
 # Constraints and taps on the placed layouts
 step slice-early signoff run signoff/mtt_slice.toml --early build/mtt_slice/3_place.def --out build/ci/slice-early
 step top-early signoff run signoff/goshen_mtt.toml --early build/goshen_mtt/3_place.def --out build/ci/top-early
 
-# The routed layouts: placement, macros, supply grid, routing, constraints
+# The routed slice: placement, macros, supply grid, routing, constraints
 # and slack, where a miss that signoff/pending does not list fails
-step slice-routed signoff run signoff/mtt_slice.toml --only placement,macros,grid,routing,constrained,slack -j 8 --out build/ci/slice-routed
-step top-routed signoff run signoff/goshen_mtt.toml --only placement,macros,grid,routing,constrained,slack -j 8 --out build/ci/top-routed
+step slice-routed signoff run signoff/mtt_slice.toml --only placement,macros,grid,routing,constrained,slack -j 4 --out build/ci/slice-routed
 
 # Own checks: floorplan and scan plan, clock taps, flat timing, clock
 # figures, cell shares and scan shift, each with its failing case
@@ -85,6 +107,9 @@ step analysis-bad-input make analysis-fails
 # Equivalence of the last netlists with the RTL, and its failing case
 step equivalence make equivalence
 step equivalence-bad-input make equivalence-fails
+
+# The top's constraints and slack, started after the flow
+step top-routed top_routed_done
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"

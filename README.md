@@ -26,7 +26,7 @@ routed ECO, extraction and GDS, and the hand-off views are written
 routed slice gave SIGNOFF PASS
 ([runs/signoff_mtt_slice.txt](runs/signoff_mtt_slice.txt)). The top routes
 with no violation; its whole sign-off run is open, and the landing checks
-run its placement, macro, grid, routing, constraint and slack checks, where
+run its constraint and slack checks, where
 the functional timing of the scan hops between slices misses setup by
 15.0 ps. Each open item stands in [signoff/pending](signoff/pending) with
 its figure and cause.
@@ -73,7 +73,9 @@ uses. It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels and a four-state reset check, while the flow takes both
 levels to GDS in the background; then the early sign-off runs on the placed
 layouts, the sign-off command's placement, macro, grid, routing, constraint
-and slack checks on both routed layouts, and the project's own checks
+and slack checks on the routed slice and its constraint and slack checks on
+the routed top (the top's placement, macro, grid and routing checks take
+over an hour more and run only in `make signoff`), and the project's own checks
 (floorplan, tap arrivals, flat timing across both levels, clock figures,
 cell shares, scan shift and equivalence of the routed netlists with the
 RTL), each with a failing case. It closes with a count of passed and failed
