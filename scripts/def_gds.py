@@ -72,7 +72,11 @@ def main():
     if errors:
         sys.exit(f"def_gds: {errors} errors, no GDS written")
 
-    out.write(args.output)
+    # Without timestamps the same layout gives the same bytes at every build,
+    # so that a level's sign-off record stays true of a rebuilt GDS.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    out.write(args.output, options)
     print(f"def_gds: {args.output} with {sum(1 for _ in out.each_cell())} cells")
 
 
