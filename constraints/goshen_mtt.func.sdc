@@ -83,6 +83,18 @@ set_input_delay  {*}$core -min 0   $scan_core_in
 set_output_delay {*}$core -max 20  $scan_core_out
 set_output_delay {*}$core -min 0   $scan_core_out
 
+# Between slices, and from the top's own segments into the first slice,
+# each chain enters a slice at scan_in, which reaches only the scan data pin
+# of that slice's first scan flop. scan_en is held low in this mode, so the
+# flop takes its functional data and ignores scan_in: the equivalence proof
+# of the routed slice netlist against the RTL, which leaves scan_in unread,
+# holds scan_en low and finds every register and output equal, so no slice
+# register or output depends on scan_in in this mode. The slices' timing
+# views cannot carry that case, so their scan_in setup checks are false
+# here. The shift mode times these hops in full, and hold stays timed in
+# both modes, so that the flow repairs the hops' hold.
+set_false_path -setup -to [get_pins {u_slice*/scan_in[*]}]
+
 # ---------------------------------------------------------------------------
 # pclk: APB slave and scan chain 8, south edge
 # ---------------------------------------------------------------------------
