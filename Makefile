@@ -33,7 +33,8 @@ FLOW_LIB = $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 # own tree to the routed slice's insertion: a top balanced to the clock
 # tree stage's views misses hold on the final ones. ABSTRACT_FROM=4_cts
 # lets the top start before the slice is routed.
-SLICE_VIEWS = $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib $(SLICE_DIR)/$(SLICE)_tt.lib $(SLICE_DIR)/$(SLICE)_ff.lib
+SLICE_VIEWS = $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib $(SLICE_DIR)/$(SLICE)_tt.lib $(SLICE_DIR)/$(SLICE)_ff.lib \
+              $(SLICE_DIR)/$(SLICE)_ss.latency
 ABSTRACT_FROM ?= 6_final
 
 SYNTH_BOXES_$(TOP)  = $(SLICE)

@@ -7,43 +7,6 @@
 # that reach no register or macro, which are the tree's own.
 set_wire_rc -clock -layer M6
 set_routing_layers -clock $htree_layers
-if {$stage ne "cts"} return
-
-# ---------------------------------------------------------------------------
-# Tree points
-# ---------------------------------------------------------------------------
-# The trunk climbs from the clock pin to the spine centre, the first level
-# runs east and west to the branch points between columns 0 and 1 and
-# between 2 and 3, the second level to the four column centres, and the
-# third north and south to a tap buffer in front of each slice clock pin.
-set port [[block] findBTerm clk]
-set port_box [[lindex [$port getBPins] 0] getBBox]
-set pin_x [um [$port_box xCenter]]
-
-set taps {}
-set south_top 0
-set north_bottom 1e9
-foreach inst [find_instances $slice_master] {
-  set box [[$inst findITerm clk] getBBox]
-  lappend taps [list [$inst getName] [um [$box xCenter]] [um [$box yCenter]]]
-  set outline [$inst getBBox]
-  if {[$outline yMin] < [[[block] getDieArea] yCenter]} {
-    set south_top [expr {max($south_top, [um [$outline yMax]])}]
-  } else {
-    set north_bottom [expr {min($north_bottom, [um [$outline yMin]])}]
-  }
-}
-set spine_centre [expr {($south_top + $north_bottom) / 2}]
-set columns [lsort -real -unique [lmap tap $taps { lindex $tap 1 }]]
-if {[llength $columns] != 4 || [llength $taps] != 8} {
-  error "clock tree: [llength $taps] slice clock pins in [llength $columns] columns"
-}
-set centre_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
-set branches [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
-                   [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
-if {abs($centre_x - $pin_x) > 1.0} {
-  error "clock tree: clock pin at [format %.3f $pin_x] um, spine centre at [format %.3f $centre_x] um"
-}
 
 # ---------------------------------------------------------------------------
 # Placing the buffers
@@ -86,6 +49,167 @@ proc drive {inst net} {
 
 proc hang {inst net} {
   [$inst findITerm A] connect $net
+}
+
+# Register clock pins behind a net, through buffers, inverters and gates
+proc register_pins_below {net} {
+  if {![info exists ::register_clock_pins]} {
+    set ::register_clock_pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+      dict set ::register_clock_pins [get_full_name $pin] $pin
+    }
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[register_pins_below [$output getNet]]
+      continue
+    }
+    set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+    if {[dict exists $::register_clock_pins $name]} {
+      lappend found [dict get $::register_clock_pins $name]
+    }
+  }
+  return $found
+}
+
+# ---------------------------------------------------------------------------
+# Balance after routing
+# ---------------------------------------------------------------------------
+# The tree stage balances the local trees on placement estimates and on the
+# slice's view, which gives only its earliest and latest register. Routed
+# and extracted, the taps read 27 ps later than estimated and the slice's
+# registers' mean some 7 ps later than the view's midpoint, so that the
+# top's registers came 35 ps ahead of the slices' (commit 6a0e7ee, flat at
+# SS), and a port budget counted from the mean of all registers lost as
+# much. Here each local tree's delay chain is lengthened or shortened by
+# whole buffers, until its registers' mean comes nearest to the taps' mean
+# plus the slice's mean latency, which its abstract stage writes.
+proc routed_clock_balance {} {
+  set handle [open $::slice_dir/${::slice_master}_ss.latency]
+  lassign [read $handle] latency
+  close $handle
+  if {![string is double -strict $latency]} {
+    error "clock balance: no latency in $::slice_dir/${::slice_master}_ss.latency"
+  }
+  set taps [lmap inst [find_instances $::slice_master] { get_pins [$inst getName]/clk }]
+  lassign [mean_clock_arrival_of $taps slow] tap_mean tap_count
+  if {$tap_count != 8} {
+    error "clock balance: $tap_count slice clock pins with an arrival, not 8"
+  }
+  set target [expr {$tap_mean + $latency}]
+
+  # The stage delay of the chains' buffers as extracted
+  set delays {}
+  foreach cell [find_instances $::clock_delay_cell clock_delay*] {
+    set a [mid_clock_arrival [get_pins [$cell getName]/A] slow]
+    set y [mid_clock_arrival [get_pins [$cell getName]/Y] slow]
+    if {$a ne "" && $y ne ""} {
+      lappend delays [expr {$y - $a}]
+    }
+  }
+  if {![llength $delays]} {
+    error "clock balance: no delay chain buffer with a clock arrival"
+  }
+  set stage_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  puts [format "clock balance: taps at %.1f ps, slice latency %.1f ps, target %.1f ps, %.1f ps a delay buffer" \
+    $tap_mean $latency $target $stage_delay]
+
+  set row_height [[[lindex [[block] getRows] 0] getBBox] dy]
+  set changed 0
+  for {set index 0} {$index < 4} {incr index} {
+    set root [[block] findInst clock_root$index]
+    if {$root eq "NULL"} {
+      error "clock balance: no clock_root$index"
+    }
+    set pins [register_pins_below [[$root findITerm Y] getNet]]
+    lassign [mean_clock_arrival_of $pins slow] mean count
+    set step [expr {round(($target - $mean) / $stage_delay)}]
+    set chain [lsort -dictionary [lmap cell [find_instances * clock_delay${index}_*] { $cell getName }]]
+    if {$step > 8 || $step < -[llength $chain]} {
+      error [format "clock balance: local tree %d at %.1f ps against %.1f asks %d buffers" $index $mean $target $step]
+    }
+    set input [$root findITerm A]
+    lassign [$root getLocation] x y
+    if {$step > 0} {
+      for {set k 0} {$k < $step} {incr k} {
+        set name clock_delay${index}_[expr {[llength $chain] + $k}]
+        set feed [$input getNet]
+        set cell [place_clock_buffer $name $::clock_delay_cell [um $x] \
+          [um [expr {$y - ([llength $chain] + $k + 1) * $row_height + $row_height / 2}]]]
+        set net [clock_net ${name}_out]
+        $input disconnect
+        hang $cell $feed
+        drive $cell $net
+        $input connect $net
+        $cell setDoNotTouch 1
+      }
+    } else {
+      # The buffers nearest the root go first.
+      for {set k 0} {$k < -$step} {incr k} {
+        set cell [[$input getNet] getFirstOutput]
+        set cell [$cell getInst]
+        if {![string match clock_delay${index}_* [$cell getName]]} {
+          error "clock balance: [$cell getName] drives clock_root$index, not a delay buffer"
+        }
+        set out [$input getNet]
+        set feed [[$cell findITerm A] getNet]
+        $input disconnect
+        $cell setDoNotTouch 0
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $out
+        $input connect $feed
+      }
+    }
+    incr changed [expr {abs($step)}]
+    puts [format "clock balance: local tree %d, %d registers at %.1f ps, %+d delay buffers" \
+      $index $count $mean $step]
+  }
+  return $changed
+}
+
+if {$stage ne "cts"} return
+
+# ---------------------------------------------------------------------------
+# Tree points
+# ---------------------------------------------------------------------------
+# The trunk climbs from the clock pin to the spine centre, the first level
+# runs east and west to the branch points between columns 0 and 1 and
+# between 2 and 3, the second level to the four column centres, and the
+# third north and south to a tap buffer in front of each slice clock pin.
+set port [[block] findBTerm clk]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set pin_x [um [$port_box xCenter]]
+
+set taps {}
+set south_top 0
+set north_bottom 1e9
+foreach inst [find_instances $slice_master] {
+  set box [[$inst findITerm clk] getBBox]
+  lappend taps [list [$inst getName] [um [$box xCenter]] [um [$box yCenter]]]
+  set outline [$inst getBBox]
+  if {[$outline yMin] < [[[block] getDieArea] yCenter]} {
+    set south_top [expr {max($south_top, [um [$outline yMax]])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [um [$outline yMin]])}]
+  }
+}
+set spine_centre [expr {($south_top + $north_bottom) / 2}]
+set columns [lsort -real -unique [lmap tap $taps { lindex $tap 1 }]]
+if {[llength $columns] != 4 || [llength $taps] != 8} {
+  error "clock tree: [llength $taps] slice clock pins in [llength $columns] columns"
+}
+set centre_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
+set branches [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
+                   [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
+if {abs($centre_x - $pin_x) > 1.0} {
+  error "clock tree: clock pin at [format %.3f $pin_x] um, spine centre at [format %.3f $centre_x] um"
 }
 
 # ---------------------------------------------------------------------------
@@ -326,33 +450,6 @@ proc slice_insertion {file slew} {
   return $found
 }
 
-# Register clock pins behind a net, through buffers, inverters and gates
-proc register_pins_below {net} {
-  if {![info exists ::register_clock_pins]} {
-    set ::register_clock_pins [dict create]
-    foreach pin [all_registers -clock_pins] {
-      dict set ::register_clock_pins [get_full_name $pin] $pin
-    }
-  }
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set output [$inst findITerm Y]
-    if {$output eq "NULL"} {
-      set output [$inst findITerm GCLK]
-    }
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend found {*}[register_pins_below [$output getNet]]
-      continue
-    }
-    set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
-    if {[dict exists $::register_clock_pins $name]} {
-      lappend found [dict get $::register_clock_pins $name]
-    }
-  }
-  return $found
-}
 
 # Buffers put between a local root and its feed, stacked in the rows below
 # the root, until the root's arrival at SS comes nearest to the delay asked

@@ -49,3 +49,21 @@ if {[file exists $build_dir/$from.spef]} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${design}_$view $build_dir/${design}_$view.lib
+
+# Beside the SS view, the mean clock latency from the clock pin to the
+# registers on the extracted wires, midway between early and late: the top
+# balances its own registers to the slices' by it after routing, since the
+# view gives only the earliest and latest register.
+if {$view eq "ss"} {
+  set clock_port [get_ports [get_property [lindex [all_clocks] 0] sources]]
+  set port_arrival [mid_clock_arrival $clock_port]
+  if {$port_arrival eq ""} {
+    error "abstract: no clock arrival at the clock pin"
+  }
+  lassign [mean_clock_arrival_of [register_clock_pins]] mean count
+  set handle [open $build_dir/${design}_ss.latency w]
+  puts $handle [format "%.2f %d" [expr {$mean - $port_arrival}] $count]
+  close $handle
+  puts [format "abstract: mean clock latency %.2f ps at SS over %d registers" \
+    [expr {$mean - $port_arrival}] $count]
+}

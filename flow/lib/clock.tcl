@@ -24,6 +24,47 @@ proc late_clock_arrival {pin scene} {
   return $late
 }
 
+# Clock arrival at a pin on the rising edge, midway between early and late,
+# as the port budgets count it; "" where the pin has no rising arrival
+proc mid_clock_arrival {pin {scene ""}} {
+  set command [list report_arrival -digits 3 $pin]
+  if {$scene ne ""} {
+    set command [list report_arrival -scene $scene -digits 3 $pin]
+  }
+  with_output_to_variable text $command
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Mean clock arrival over the given register clock pins that the rising
+# edge clocks; the lockup latches, open on the falling one, are left out.
+proc mean_clock_arrival_of {pins {scene ""}} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [mid_clock_arrival $pin $scene]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "mean_clock_arrival_of: no register with a rising clock arrival among [llength $pins] pins"
+  }
+  return [list [expr {$sum / $count}] $count]
+}
+
+# Register clock pins, clock gates left out, as the port budgets count them
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [[[$pin instance] cell] name]]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
 # A chain of count buffers from the output of the start cell to the pin,
 # first along the start's row and then up beside the macro's pin edge
 proc lay_clock_chain {name start iterm master count} {

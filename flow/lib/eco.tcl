@@ -42,6 +42,14 @@ puts "eco: extracted setup $setup_slack ps, hold $hold_slack ps"
 set before [net_pins]
 remove_fillers
 
+# A level whose clock script defines routed_clock_balance rebalances its
+# clock tree here, on the extracted wires, ahead of the repairs.
+if {[llength [info procs routed_clock_balance]]} {
+  routed_clock_balance
+  set setup_slack [worst_slack max]
+  puts "eco: setup $setup_slack ps after the clock balance"
+}
+
 # Slew and capacitance, with the held ports' cases lifted: the held trees
 # read their slews well over the placement's estimate once routed (505 ps
 # at 320 at one build), and sign-off times them all the same.
