@@ -51,16 +51,19 @@ budgets of the specification count from that arrival:
 
 The following table gives the clock arrivals after the clock pin in the
 routed layouts of both levels, timed flat on their extracted parasitics
-(layout of commit b228dd6, figures of commit 6a0e7ee).
+(layout and figures of commit 80e142c; late arrivals). After routing, the
+top's own registers are balanced to the slices' mean on the extracted
+wires.
 
 ========================== ============ ============
 Figure                     SS           FF
 ========================== ============ ============
-Slice clock pins (taps)    228 to 231   162 to 166
+Slice clock pins (taps)    226 to 228   161 to 163
                            ps           ps
-Tap spread                 3.6 ps       3.2 ps
-Top registers, mean        457.0 ps     n/a
-All registers, mean        483.4 ps     309.3 ps
+Tap spread                 2.0 ps       1.8 ps
+Top registers, mean        480.0 ps     303.4 ps
+Slice registers, mean      488.5 ps     313.0 ps
+All registers, mean        486.5 ps     310.7 ps
 ========================== ============ ============
 
 An engine clocked earlier than this launches into the abutting port
@@ -84,3 +87,9 @@ the shift mode ``clk`` runs at 100 MHz with ``scan_en`` high, and the nine
 chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 7 through
 the top's own registers and chain k of each slice, and chain 8 through the
 ``pclk`` registers. The tester's budget is 4 ns at each end of a chain.
+
+In the functional mode the top's constraints make setup false at the
+slices' ``scan_in`` pins: with ``scan_en`` low no slice register reads
+them, which the slice's equivalence proof with ``scan_en`` held low shows.
+Their hold stays timed in both modes, and the shift mode times them in
+full.

@@ -16,3 +16,4 @@ r06,mtt_slice,5_route,e63919f+,-196.6,,8.4,0,50,,64% utilization; best detailed 
 r07,mtt_slice,6_final,b228dd6+,-81.0,-2044.6,3.5,,0,4318.1,60.5%; clock nets on any layer; no repair on the global routes; not committed
 r07,mtt_slice,6_final,b228dd6,8.6,0.0,7.6,,0,4454.2,60.5% with column-corner boxes and clock nets on M4-M5; ECO of 17 nets
 r07,goshen_mtt,6_final,b228dd6,-15.5,-49.5,7.2,,0,11861.5,on routed slice views; the WNS is the functional timing of scan hops into the slices' scan inputs which sign-off holds
+r08,goshen_mtt,6_final,80e142c,14.7,0.0,5.2,,0,11774.5,local trees balanced after routing; scan_in setup false in the functional mode
