@@ -36,7 +36,9 @@ At commit 6a0e7ee, on the layout of b228dd6's flow:
   registers' mean comes nearest to the taps' mean plus that latency:
   target 450.2 ps; trees at 412.2, 419.4, 422.6 and 420.6 ps took 2, 2,
   1 and 1 buffers. Hold repair then found 29 endpoints short by up to
-  8.4 ps, on request ports whose registers moved later than the mean.
+  8.4 ps, on request ports whose registers moved later than the mean,
+  and mended them with 2,012 hold buffers and 545 resized cells (0.1% of
+  the area); why so many buffers for 29 endpoints was not looked into.
 * The top's functional constraints make setup false at the slices'
   scan_in pins, with the reason and the proof (the slice's equivalence
   with scan_en held low, against an RTL that leaves scan_in unread) beside
