@@ -32,6 +32,34 @@ proc net_pins {} {
   return $pins
 }
 
+# Nets kept from repair before routing (do-not-touch), with their drivers,
+# are released where a pin on them misses its slew limit once extracted:
+# the router takes a net that timing no longer presses to the lower, more
+# resistive layers. At the top, one scan run between slices read 538 ps
+# against 320 on 8.2 kohm of M2 and M3 (commit 80e142c).
+proc release_slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+  set released 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "eco: no pin $name among the slew violators"
+    }
+    set net [[block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 0
+      }
+    }
+    puts "eco: [$net getName] released for repair, $name misses its slew limit"
+    incr released
+  }
+  return $released
+}
+
 if {[set violations [route_violations $build_dir/5_route.drc.rpt]]} {
   error "eco: the route left $violations violations, listed in $build_dir/5_route.drc.rpt"
 }
@@ -56,6 +84,7 @@ if {[llength [info procs routed_clock_balance]]} {
 foreach port $held_ports {
   unset_case_analysis [get_ports $port]
 }
+release_slew_violators
 repair_design -slew_margin 5 -cap_margin 5
 foreach port $held_ports {
   set_case_analysis 0 [get_ports $port]
