@@ -51,7 +51,7 @@ budgets of the specification count from that arrival:
 
 The following table gives the clock arrivals after the clock pin in the
 routed layouts of both levels, timed flat on their extracted parasitics
-(layout and figures of commit 80e142c; late arrivals). After routing, the
+(layout and figures of commit a8efaae; late arrivals). After routing, the
 top's own registers are balanced to the slices' mean on the extracted
 wires.
 
@@ -61,9 +61,9 @@ Figure                     SS           FF
 Slice clock pins (taps)    226 to 228   161 to 163
                            ps           ps
 Tap spread                 2.0 ps       1.8 ps
-Top registers, mean        480.0 ps     303.4 ps
-Slice registers, mean      488.5 ps     313.0 ps
-All registers, mean        486.5 ps     310.7 ps
+Top registers, mean        480.6 ps     303.8 ps
+Slice registers, mean      489.1 ps     313.4 ps
+All registers, mean        487.0 ps     311.1 ps
 ========================== ============ ============
 
 An engine clocked earlier than this launches into the abutting port

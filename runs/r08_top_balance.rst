@@ -45,24 +45,32 @@ At commit 6a0e7ee, on the layout of b228dd6's flow:
   the exception. Hold stays timed, so that the flow keeps repairing it.
 * The GDS is written without timestamps, so that a rebuild gives the same
   bytes.
+* With their setup false, two scan runs into u_slice5 were routed on M2
+  and M3 (8.2 kohm over 195 um) and read 538 ps of slew against 320 at
+  commit 80e142c, where repair could not reach them, since the runs are
+  kept from repair. The ECO stage now releases a kept net, and its
+  driver, where a pin on it misses its slew limit once extracted
+  (commit a8efaae): the worst slew at the top is then 243 ps.
 
 3 Result
 ========
 
-Commit 80e142c; the slice's layout is unchanged byte for byte.
+Commit 80e142c, and a8efaae for the slew release (figures of a8efaae
+where they differ); the slice's layout is unchanged byte for byte.
 
 =============================== ================ ================
 Figure                          Before           After
 =============================== ================ ================
-Top flow setup / hold, ps       -15.5 / +7.2     +14.7 / +5.2
+Top flow setup / hold, ps       -15.5 / +7.2     +14.7 / +5.5
 Flat func SS setup, ps          -6.2             +8.6
-Flat FF hold, ps                +2.5             +4.2
+Flat FF hold, ps                +2.5             +7.5
 Top minus slice registers, SS   -34.7 ps         -8.5 ps
 Skew flat, SS                   74.2 ps          49.8 ps
-Insertion max, SS               517.1 ps         513.5 ps
+Insertion max, SS               517.1 ps         514.0 ps
+Top worst slew, ps              176              243
 Top hold buffer area            4.68%            4.93%
-Top cells                       70,693           70,401
+Top cells                       70,693           70,405
 =============================== ================ ================
 
-Not run at this commit when written: the top's sign-off checks, scan
-shift and equivalence (the landing checks run them).
+Scan shift of all 17 chains and the equivalence of both routed netlists
+with the RTL pass at a8efaae.

@@ -17,3 +17,4 @@ r07,mtt_slice,6_final,b228dd6+,-81.0,-2044.6,3.5,,0,4318.1,60.5%; clock nets on 
 r07,mtt_slice,6_final,b228dd6,8.6,0.0,7.6,,0,4454.2,60.5% with column-corner boxes and clock nets on M4-M5; ECO of 17 nets
 r07,goshen_mtt,6_final,b228dd6,-15.5,-49.5,7.2,,0,11861.5,on routed slice views; the WNS is the functional timing of scan hops into the slices' scan inputs which sign-off holds
 r08,goshen_mtt,6_final,80e142c,14.7,0.0,5.2,,0,11774.5,local trees balanced after routing; scan_in setup false in the functional mode
+r08,goshen_mtt,6_final,a8efaae,14.7,0.0,5.5,,0,11774.9,kept nets that miss their slew limit released in the ECO

@@ -39,31 +39,31 @@ RTL change needs a reason from a report, a review or a failing test.
 
 The slice's layout figures come from the build of commit b228dd6's flow
 scripts; the slice's layout is the same byte for byte at commit 80e142c.
-The top's layout figures and the own checks come from commit 80e142c.
+The top's layout figures and the own checks come from commit a8efaae.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty, slice | 900 ps | setup +7.7 ps, hold +5.7 ps in sign-off (62510a8); +8.6 / +7.6 ps in the flow (b228dd6) | sign-off slack, flow final stage |
-| Core clock, top (slices as their routed views) | 900 ps | setup +14.7 ps, hold +5.2 ps in the flow (80e142c) | flow final stage |
-| Flat timing across both levels, extracted, func SS setup | 0 ps | +8.6 ps; across slice edges +70.3 ps (80e142c) | flat timing |
-| Flat hold, FF, both modes | 0 ps | +4.2 ps; across slice edges +35.7 ps (80e142c) | flat timing |
+| Core clock, top (slices as their routed views) | 900 ps | setup +14.7 ps, hold +5.5 ps in the flow (a8efaae) | flow final stage |
+| Flat timing across both levels, extracted, func SS setup | 0 ps | +8.6 ps; across slice edges +66.6 ps (a8efaae) | flat timing |
+| Flat hold, FF, both modes | 0 ps | +7.5 ps; across slice edges +35.7 ps (a8efaae) | flat timing |
 | Sustained rate, lowest burst port | 1,000 bursts per 1,000 cycles | 1,000 (23fe2d6) | bench `workload` |
 | Latency, request to first burst | at most 14 cycles | 12 (23fe2d6) | bench `latency` |
 | Uniform traffic, lowest port | no bound | 436 bursts per 1,000 cycles (23fe2d6) | bench `uniform` |
-| Clock insertion, clock pin to any flop, SS | at most 646 ps | 513.5 ps (80e142c) | clock figures |
-| Skew flat / within a slice, SS | 120 / 60 ps | 49.8 / 47.7 ps (80e142c) | clock figures |
-| Slice tap arrivals, SS and FF | within 15 ps | 2.0 ps at 228 ps, 1.8 ps at 163 ps (80e142c) | tap report |
-| Hold buffers | under 7% of cell area | slice 4.77%, top 4.93% (80e142c) | cell shares |
-| SLVT share | at most 28% of cells | slice 9.9%, top 9.9% (80e142c) | cell shares |
+| Clock insertion, clock pin to any flop, SS | at most 646 ps | 514.0 ps (a8efaae) | clock figures |
+| Skew flat / within a slice, SS | 120 / 60 ps | 49.8 / 47.7 ps (a8efaae) | clock figures |
+| Slice tap arrivals, SS and FF | within 15 ps | 2.0 ps at 228 ps, 1.8 ps at 163 ps (a8efaae) | tap report |
+| Hold buffers | under 7% of cell area | slice 4.77%, top 4.93% (a8efaae) | cell shares |
+| SLVT share | at most 28% of cells | slice 9.9%, top 9.9% (a8efaae) | cell shares |
 | Static IR drop, slice | 0.5% (of 2.5% per rail) | 0.30% in sign-off (62510a8) | sign-off ir |
 | Slice power, workload | no bound | 34.0 mW in sign-off (62510a8) | sign-off power |
 | Slice utilization at the floorplan | 66% | 60.5% (b228dd6), listed | floorplan check |
 | Channels between slices | at most 10 um | 9.9 um (0aaa9e4) | floorplan check |
-| Router violations | 0 | slice 0 (b228dd6), top 0 (80e142c) | flow route and ECO stages |
+| Router violations | 0 | slice 0 (b228dd6), top 0 (a8efaae) | flow route and ECO stages |
 | Slice cells (planned 39,000) | at most 117,000 synthesized | 18,367 synthesized, 25,557 routed (b228dd6) | synthesis, final stage |
-| Top cells (planned 28,000) | at most 84,000 synthesized | 70,401 routed (80e142c) | final stage |
-| Equivalence of the routed netlists with the RTL | proved | both levels (6a0e7ee) | equivalence |
-| Scan shift through every chain | no wrong bit | 8 slice chains, 9 top chains (6a0e7ee) | scan shift |
+| Top cells (planned 28,000) | at most 84,000 synthesized | 70,405 routed (a8efaae) | final stage |
+| Equivalence of the routed netlists with the RTL | proved | both levels (a8efaae) | equivalence |
+| Scan shift through every chain | no wrong bit | 8 slice chains, 9 top chains (a8efaae) | scan shift |
 | Mutants caught | 85% of 30, 70% of 20 in control | both levels pass (9371caa) | sign-off mutants |
 | RTL coverage, lines and branches | 90% | 100% (fe669ff) | sign-off coverage |
 
