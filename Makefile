@@ -159,12 +159,13 @@ KIT_LEFS  = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS   = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS_$(TOP) = $(SLICE_DIR)/$(SLICE).lef
 GDS_DEPS_$(TOP) = $(SLICE_DIR)/6_final.gds
+GDS_BLOCKS_$(TOP) = $(SLICE)
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb scripts/def_gds.py $$(GDS_DEPS_$$*) $$(GDS_LEFS_$$*)
 	@start=$$(date +%s); \
 	python3 scripts/def_gds.py --def $(@D)/6_final.def --design $* --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_LEFS) $(GDS_LEFS_$*) --gds $(KIT_GDS) $(GDS_DEPS_$*) --allow-empty 'fakeram.*' \
-	  -o $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }; \
+	  --blocks $(GDS_BLOCKS_$*) -o $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }; \
 	echo "$* gds: $$(( $$(date +%s) - start )) s"
 
 # ---------------------------------------------------------------------------

@@ -72,5 +72,12 @@ Top hold buffer area            4.68%            4.93%
 Top cells                       70,693           70,405
 =============================== ================ ================
 
+The first whole sign-off run of the top (on a8efaae's layout) failed lvs:
+the GDS merge placed the four mirrored slices of the south row below
+their row, since the DEF reader offsets a mirrored copy by the height of
+the block's empty cell. The merge now places each slice copy again from
+the DEF's components and the block's LEF size (commit of this note). The
+run was stopped there and started again on the mended GDS.
+
 Scan shift of all 17 chains and the equivalence of both routed netlists
 with the RTL pass at a8efaae.

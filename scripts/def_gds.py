@@ -10,6 +10,11 @@ places then gets its layout from the GDS files given: the kit's cells and,
 at the top, the routed slice. A cell that no GDS holds fails the run,
 unless its name matches --allow-empty (the memories, whose kit has layout
 views only).
+
+The DEF reader places a hardened block (--blocks) by its empty cell, so
+that a mirrored copy lands below its row instead of on it: the copies of
+such a block are placed again from the DEF's components and the block's
+LEF size.
 """
 
 import argparse
@@ -17,6 +22,75 @@ import re
 import sys
 
 import klayout.db as db
+
+
+def lef_size(lef_files, macro):
+    """The SIZE of a macro in microns, from the first LEF that has it"""
+    for path in lef_files:
+        text = open(path).read()
+        found = re.search(r"^\s*MACRO\s+" + re.escape(macro) + r"\s*$(.*?)^\s*END\s+" + re.escape(macro),
+                          text, re.M | re.S)
+        if found:
+            size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", found.group(1), re.M)
+            if not size:
+                sys.exit(f"def_gds: macro {macro} in {path} has no SIZE")
+            return float(size.group(1)), float(size.group(2))
+    sys.exit(f"def_gds: no LEF gives macro {macro}")
+
+
+def def_components(def_file, master):
+    """(name, x, y, orientation) in microns of each component of the master"""
+    units = None
+    found = []
+    inside = False
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+" + re.escape(master) +
+                         r"\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)\s*;")
+    with open(def_file) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                continue
+            if not inside:
+                inside = re.match(r"^\s*COMPONENTS\s+\d+", line) is not None
+                continue
+            if re.match(r"^\s*END\s+COMPONENTS", line):
+                break
+            match = pattern.match(line)
+            if match:
+                name, x, y, orient = match.groups()
+                found.append((name, int(x) / units, int(y) / units, orient))
+            elif re.match(r"^\s*-\s+\S+\s+" + re.escape(master) + r"\s", line):
+                sys.exit(f"def_gds: unread component line: {line.strip()}")
+    if units is None:
+        sys.exit(f"def_gds: no UNITS in {def_file}")
+    return found
+
+
+def place_block(out, out_top, block, def_file, lef_files):
+    """Place every copy of the block again, as the DEF gives it"""
+    cell = out.cell(block)
+    if cell is None:
+        sys.exit(f"def_gds: no cell {block} in the layout")
+    width, height = lef_size(lef_files, block)
+    components = def_components(def_file, block)
+    old = [inst for inst in out_top.each_inst() if inst.cell_index == cell.cell_index()]
+    if len(old) != len(components):
+        sys.exit(f"def_gds: {len(old)} copies of {block} in the layout, {len(components)} in the DEF")
+    for inst in old:
+        inst.delete()
+    # DEF orientations as rotation, mirror about x first, and the offset
+    # that keeps the placed outline at the given corner
+    frames = {"N": (0, False, 0, 0), "S": (180, False, width, height),
+              "FN": (180, True, width, 0), "FS": (0, True, 0, height)}
+    for name, x, y, orient in components:
+        if orient not in frames:
+            sys.exit(f"def_gds: {name} has orientation {orient}, which is not handled")
+        angle, mirror, dx, dy = frames[orient]
+        trans = db.DCplxTrans(1.0, angle, mirror, db.DVector(x + dx, y + dy))
+        out_top.insert(db.DCellInstArray(cell.cell_index(), trans))
+    print(f"def_gds: {len(components)} copies of {block} placed from the DEF")
 
 
 def main():
@@ -27,6 +101,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--allow-empty", default="")
+    parser.add_argument("--blocks", nargs="*", default=[],
+                        help="hardened blocks whose copies are placed from the DEF")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -53,6 +129,9 @@ def main():
     out.dbu = layout.dbu
     out_top = out.create_cell(args.design)
     out_top.copy_tree(layout.cell(args.design))
+
+    for block in args.blocks:
+        place_block(out, out_top, block, args.def_file, args.lef)
 
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     errors = 0
