@@ -61,12 +61,12 @@ step xcheck-bad-input make xcheck-fails
 # violation (the route stage fails on any)
 step flow flow_done
 
-# The top's constraint and slack checks on the routed layout take about an
-# hour, so they run in the background beside the rest. Its grid, routing,
-# placement and macro checks, which take over an hour more, run in the
-# whole sign-off run of make signoff and not here.
+# The top's slack check on the routed layout takes about 75 minutes, so it
+# runs in the background beside the rest. Its constraint check (over two
+# hours: the SDC audit of each mode) and its grid, routing, placement and
+# macro checks run in the whole sign-off run of make signoff and not here.
 top_routed() {
-    signoff run signoff/goshen_mtt.toml --only constrained,slack -j 8 --out build/ci/top-routed \
+    signoff run signoff/goshen_mtt.toml --only slack -j 8 --out build/ci/top-routed \
         > build/ci/top-routed.out 2>&1
     echo $? > build/ci/top-routed.status
 }
@@ -108,7 +108,7 @@ step analysis-bad-input make analysis-fails
 step equivalence make equivalence
 step equivalence-bad-input make equivalence-fails
 
-# The top's constraints and slack, started after the flow
+# The top's slack, started after the flow
 step top-routed top_routed_done
 
 [ -n "$failures" ] && echo "failed:$failures"

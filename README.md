@@ -25,8 +25,14 @@ routed ECO, extraction and GDS, and the hand-off views are written
 (`make handoff`). The slice is signed off: its whole sign-off run on the
 routed slice gave SIGNOFF PASS
 ([runs/signoff_mtt_slice.txt](runs/signoff_mtt_slice.txt)). The top routes
-with no violation and meets setup and hold in the flow; its whole sign-off
-run is open, and the landing checks run its constraint and slack checks.
+with no violation and meets setup and hold in the flow and in the sign-off
+command's slack check (48 of 48 items; functional SS setup +23.7 ps, FF hold
++6.9 ps, landing-check run of commit 0191f0f). Its first whole sign-off run,
+on the layout of commit 0191f0f, had not ended when this was written; of its
+checks, lock, rebuilt, design, size, structure, bench, coverage, equiv,
+placement, rtl, gatesim, mutants, lvs, power, parasitics, electrical, slack
+and corners passed, and drc failed on two rules of the top's via stacks,
+listed in the pending file.
 In the functional mode the scan hops into the slices are false for setup
 (scan_en holds every scan mux on its data pin; the reason and its proof
 stand beside the exception in the top's functional constraints). After
@@ -44,7 +50,7 @@ The top's layout figures and the own checks come from commit a8efaae.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty, slice | 900 ps | setup +7.7 ps, hold +5.7 ps in sign-off (62510a8); +8.6 / +7.6 ps in the flow (b228dd6) | sign-off slack, flow final stage |
-| Core clock, top (slices as their routed views) | 900 ps | setup +14.7 ps, hold +5.5 ps in the flow (a8efaae) | flow final stage |
+| Core clock, top (slices as their routed views) | 900 ps | setup +23.7 ps, hold +6.9 ps at FF in sign-off (0191f0f); +14.7 / +5.5 ps in the flow (a8efaae) | sign-off slack, flow final stage |
 | Flat timing across both levels, extracted, func SS setup | 0 ps | +8.6 ps; across slice edges +66.6 ps (a8efaae) | flat timing |
 | Flat hold, FF, both modes | 0 ps | +7.5 ps; across slice edges +35.7 ps (a8efaae) | flat timing |
 | Sustained rate, lowest burst port | 1,000 bursts per 1,000 cycles | 1,000 (23fe2d6) | bench `workload` |
@@ -77,9 +83,10 @@ uses. It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels and a four-state reset check, while the flow takes both
 levels to GDS in the background; then the early sign-off runs on the placed
 layouts, the sign-off command's placement, macro, grid, routing, constraint
-and slack checks on the routed slice and its constraint and slack checks on
-the routed top (the top's placement, macro, grid and routing checks take
-over an hour more and run only in `make signoff`), and the project's own checks
+and slack checks on the routed slice and its slack check on the routed top
+(the top's constraint check, whose SDC audit takes over two hours, and its
+placement, macro, grid and routing checks run only in `make signoff`), and
+the project's own checks
 (floorplan, tap arrivals, flat timing across both levels, clock figures,
 cell shares, scan shift and equivalence of the routed netlists with the
 RTL), each with a failing case. It closes with a count of passed and failed
