@@ -32,7 +32,8 @@ on the layout of commit 0191f0f, had not ended when this was written; of its
 checks, lock, rebuilt, design, size, structure, bench, coverage, equiv,
 placement, rtl, gatesim, mutants, lvs, power, parasitics, electrical, slack
 and corners passed, and drc failed on two rules of the top's via stacks,
-listed in the pending file.
+listed in the pending file
+([runs/signoff_goshen_mtt_partial.txt](runs/signoff_goshen_mtt_partial.txt)).
 In the functional mode the scan hops into the slices are false for setup
 (scan_en holds every scan mux on its data pin; the reason and its proof
 stand beside the exception in the top's functional constraints). After
