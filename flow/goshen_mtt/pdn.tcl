@@ -31,6 +31,11 @@ set m9_offset [strap_offset [expr {$die_width / 2}] $mesh_m9_pitch]
 # ---------------------------------------------------------------------------
 # Core grid
 # ---------------------------------------------------------------------------
+# A stack from M5 to M8 takes the M8 strap's width in rows of cuts, and its
+# M6 pad would be as tall (0.99 um), over the deck's 640 nm limit on the
+# vertical width of M6 (M6.W.2). Eight rows at the 78 nm cut pitch give a
+# pad of 7 x 78 + 32 nm of cut and 2 x 11 nm of enclosure, 600 nm.
+set stack_max_rows 8
 # M1 and M2 rails under the rows of the spine, channels and strips, M5
 # straps over the same rows (cut round the slices, whose own M5 they would
 # short), and the M8 and M9 mesh over the whole die. Above M6 the via
@@ -55,7 +60,7 @@ foreach pair_x [list [expr {$west_x - $slice_halo_x - $strip_pair_pitch}] [expr 
 }
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_max_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------------------
@@ -66,7 +71,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # own M5 straps as far from a slice as its rows, clear of the slice's M5.
 define_pdn_grid -name slices -macro -cells [list $slice_master] -voltage_domains CORE \
   -grid_over_boundary -halo [list $slice_halo_x $slice_halo_y $slice_halo_x $slice_halo_y]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_max_rows
 
 pdngen
 
