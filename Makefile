@@ -291,6 +291,32 @@ check-floorplan-fails-top: $(TOP_DIR)/3_place.odb $(SLICE_VIEWS)
 	@echo "check failed on the turned slice, as it must"
 
 # ---------------------------------------------------------------------------
+# Memory pins in the top's DRC
+# ---------------------------------------------------------------------------
+# Stands in for the top's M4 width rule, which the sign-off command flags on
+# the via pads over the memories nested in the slices (see
+# scripts/check_memory_markers.py); reads the markers of the top's whole run.
+SIGNOFF_DIR ?= $(BUILD)/signoff
+RAM_LEFS     = $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(KIT_DIR)/lef/$(ram).lef)
+CHECK_MARKERS = python3 scripts/check_memory_markers.py --top-def $(TOP_DIR)/6_final.def \
+                --block-def $(SLICE_DIR)/6_final.def --block $(SLICE) \
+                --block-report $(SIGNOFF_DIR)/$(SLICE)/report.json --lef $(RAM_LEFS)
+
+.PHONY: check-memory-markers check-memory-markers-fails
+check-memory-markers:
+	$(CHECK_MARKERS) --violations $(SIGNOFF_DIR)/$(TOP)/drc/violations.txt
+
+# The check must fail on a bad input: one marker moved off the pins.
+check-memory-markers-fails:
+	@mkdir -p $(TOP_DIR)/cases
+	python3 tests/cases/memory_marker_off.py $(SIGNOFF_DIR)/$(TOP)/drc/violations.txt \
+	  $(TOP_DIR)/cases/violations_off.txt
+	@if $(CHECK_MARKERS) --violations $(TOP_DIR)/cases/violations_off.txt > $(TOP_DIR)/cases/violations_off.log; then \
+	  echo "check passed a marker off the memory pins"; exit 1; fi
+	@grep '^FAIL .* lie off the memories' $(TOP_DIR)/cases/violations_off.log
+	@echo "check failed on the moved marker, as it must"
+
+# ---------------------------------------------------------------------------
 # Landing checks
 # ---------------------------------------------------------------------------
 ci:

@@ -35,6 +35,12 @@ step handoff make handoff
 step slice-signoff signoff run signoff/mtt_slice.toml -j 8
 step top-signoff signoff run signoff/goshen_mtt.toml -j 4
 
+# Stand-in for the top's M4 width rule on the memories inside the slices,
+# which the command flags at the top only (signoff/pending), read from the
+# top's run just made
+step memory-markers make check-memory-markers
+step memory-markers-bad-input make check-memory-markers-fails
+
 # Own checks on the routed layouts, each with its failing case
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-fails
