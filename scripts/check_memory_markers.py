@@ -1,26 +1,14 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# check_memory_markers.py : a top's DRC markers that lie on the supply pins
-#                           of memories nested in a hardened block
+# check_memory_markers.py : top M4 width markers on nested memory pins
 # ===========================================================================
-# The platform's memories have no layout: in a block's own sign-off run the
-# deck takes each of them as its LEF pins, so that the via pads which land
-# on their M4 supply pins merge into those pins. At the top the same
-# memories lie inside the block's GDS as empty cells, and each such pad
-# stands alone and is flagged by the M4 width rule (vertical edges of 96 nm
-# on a shape narrower than 481 nm). This check stands in for that rule at
-# the top, where the sign-off command cannot serve it: it passes only if
-#   - the block's own whole run passed its DRC deck with the memories taken
-#     as their pins (its report names them as black boxes),
-#   - the top's marker file has the rule, every line of it parses, and
-#   - every marker of the rule lies on an M4 supply pin of a memory inside
-#     a copy of the block, placed and turned as the two DEFs give.
-# Any other line of the rule, or any input that is missing or unread, fails.
-#
-# Usage:
-#   check_memory_markers.py --violations TOP/drc/violations.txt
-#       --top-def TOP.def --block-def BLOCK.def --block NAME
-#       --block-report BLOCK/report.json --lef MEM.lef ... [--rule M4.W.3]
+# The platform's memories have no layout. A slice's own sign-off run takes
+# them as their LEF pins, so the via pads on their M4 supply pins merge
+# into those pins, but at the top they stay empty cells inside the slice's
+# GDS and each pad is flagged on its own (M4.W.3). This check stands in for
+# that rule at the top. Every marker of the rule must lie on a memory's M4
+# supply pin, and the slice's own run must have passed its deck with the
+# memories taken as pins.
 
 import argparse
 import json

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-# A bad input for check_memory_markers.py: the top's marker file with one
-# more M4 width marker, a copy of the first moved 0.2 um up, off the
-# memory's supply pin into the gap between two pins.
+# ===========================================================================
+# memory_marker_off.py : top markers with one off the memory pins
+# ===========================================================================
+
 import sys
 
+# A copy of the first M4 width marker, 0.2 um up, between two supply pins
 source, target = sys.argv[1], sys.argv[2]
 lines = open(source).read().splitlines()
 first = next(line for line in lines if line.split()[0] == "M4.W.3")
