@@ -18,3 +18,4 @@ r07,mtt_slice,6_final,b228dd6,8.6,0.0,7.6,,0,4454.2,60.5% with column-corner box
 r07,goshen_mtt,6_final,b228dd6,-15.5,-49.5,7.2,,0,11861.5,on routed slice views; the WNS is the functional timing of scan hops into the slices' scan inputs which sign-off holds
 r08,goshen_mtt,6_final,80e142c,14.7,0.0,5.2,,0,11774.5,local trees balanced after routing; scan_in setup false in the functional mode
 r08,goshen_mtt,6_final,a8efaae,14.7,0.0,5.5,,0,11774.9,kept nets that miss their slew limit released in the ECO
+r10,goshen_mtt,6_final,08fa3af,29.6,0.0,4.7,,0,11808.8,M5-to-M8 via stacks capped at eight rows of cuts; sign-off drc M6.W.2 cleared

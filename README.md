@@ -25,52 +25,68 @@ routed ECO, extraction and GDS, and the hand-off views are written
 (`make handoff`). The slice is signed off: its whole sign-off run on the
 routed slice gave SIGNOFF PASS
 ([runs/signoff_mtt_slice.txt](runs/signoff_mtt_slice.txt)). The top routes
-with no violation and meets setup and hold in the flow and in the sign-off
-command's slack check (48 of 48 items; functional SS setup +23.7 ps, FF hold
-+6.9 ps, landing-check run of commit 0191f0f). Its first whole sign-off run,
-on the layout of commit 0191f0f, had not ended when this was written; of its
-checks, lock, rebuilt, design, size, structure, bench, coverage, equiv,
-placement, rtl, gatesim, mutants, lvs, power, parasitics, electrical, slack
-and corners passed, and drc failed on two rules of the top's via stacks,
-listed in the pending file
+with no violation and meets setup and hold in the flow (+29.6 / +4.7 ps)
+and in the sign-off command's slack check (48 of 48 items; functional SS
+setup +35.2 ps, FF hold +4.1 ps).
+
+The top's whole sign-off run on the layout of commit 08fa3af had not ended
+when this was written
 ([runs/signoff_goshen_mtt_partial.txt](runs/signoff_goshen_mtt_partial.txt)).
+Lock, rebuilt, design, size, structure, bench, coverage, equiv, rtl,
+gatesim, mutants, lvs, placement, parasitics, electrical, slack, corners
+and grid passed. Drc failed on one rule, M4.W.3, which stays open as a
+'tool:' row: at the top the command reads the platform's memories inside
+the slices as empty cells, where the slice's own run takes them as their
+LEF pins, so the via pads on the memories' M4 supply pins are flagged on
+their own. All 10,994 markers lie on such pins, which
+`make check-memory-markers` proves in its place (it fails on a marker off
+the pins). The M6 width markers of the run before are gone since the grid's
+M5-to-M8 via stacks were capped at eight rows of cuts. Power, ir, routing,
+macros, clocks, sdc, constrained, exceptions, crossings and levels had not
+reported yet; a partial run on the layout of commit 0191f0f passed grid,
+crossings, macros and ir, and its SDC audit of each mode (constrained)
+takes over three hours.
+
 In the functional mode the scan hops into the slices are false for setup
 (scan_en holds every scan mux on its data pin; the reason and its proof
 stand beside the exception in the top's functional constraints). After
 routing, the top's local clock trees are balanced on the extracted wires
 to the slices' mean register arrival. Each open item stands in
-[signoff/pending](signoff/pending) with its figure and cause.
+[signoff/pending](signoff/pending) with its figure and cause: the slice's
+utilization (60.5% against 66%) and the M4.W.3 tool row.
 
 The RTL is frozen at commit f27f94a (specification, section 17): a later
 RTL change needs a reason from a report, a review or a failing test.
 
 The slice's layout figures come from the build of commit b228dd6's flow
 scripts; the slice's layout is the same byte for byte at commit 80e142c.
-The top's layout figures and the own checks come from commit a8efaae.
+The top's layout figures and the own checks come from commit 08fa3af
+(files of commit 1a8896f, which changed no flow input).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty, slice | 900 ps | setup +7.7 ps, hold +5.7 ps in sign-off (62510a8); +8.6 / +7.6 ps in the flow (b228dd6) | sign-off slack, flow final stage |
-| Core clock, top (slices as their routed views) | 900 ps | setup +23.7 ps, hold +6.9 ps at FF in sign-off (0191f0f); +14.7 / +5.5 ps in the flow (a8efaae) | sign-off slack, flow final stage |
-| Flat timing across both levels, extracted, func SS setup | 0 ps | +8.6 ps; across slice edges +66.6 ps (a8efaae) | flat timing |
-| Flat hold, FF, both modes | 0 ps | +7.5 ps; across slice edges +35.7 ps (a8efaae) | flat timing |
+| Core clock, top (slices as their routed views) | 900 ps | setup +35.2 ps, hold +4.1 ps at FF in sign-off; +29.6 / +4.7 ps in the flow (08fa3af) | sign-off slack, flow final stage |
+| Flat timing across both levels, extracted, func SS setup | 0 ps | +8.6 ps; across slice edges +60.1 ps (08fa3af) | flat timing |
+| Flat hold, FF, both modes | 0 ps | +6.7 ps; across slice edges +23.5 ps (08fa3af) | flat timing |
 | Sustained rate, lowest burst port | 1,000 bursts per 1,000 cycles | 1,000 (23fe2d6) | bench `workload` |
 | Latency, request to first burst | at most 14 cycles | 12 (23fe2d6) | bench `latency` |
 | Uniform traffic, lowest port | no bound | 436 bursts per 1,000 cycles (23fe2d6) | bench `uniform` |
-| Clock insertion, clock pin to any flop, SS | at most 646 ps | 514.0 ps (a8efaae) | clock figures |
-| Skew flat / within a slice, SS | 120 / 60 ps | 49.8 / 47.7 ps (a8efaae) | clock figures |
-| Slice tap arrivals, SS and FF | within 15 ps | 2.0 ps at 228 ps, 1.8 ps at 163 ps (a8efaae) | tap report |
-| Hold buffers | under 7% of cell area | slice 4.77%, top 4.93% (a8efaae) | cell shares |
-| SLVT share | at most 28% of cells | slice 9.9%, top 9.9% (a8efaae) | cell shares |
+| Clock insertion, clock pin to any flop, SS | at most 646 ps | 518.6 ps (08fa3af) | clock figures |
+| Skew flat / within a slice, SS | 120 / 60 ps | 49.7 / 47.7 ps (08fa3af) | clock figures |
+| Slice tap arrivals, SS and FF | within 15 ps | 2.0 ps at 231 ps, 1.8 ps at 165 ps (08fa3af) | tap report |
+| Hold buffers | under 7% of cell area | slice 4.77%, top 3.74% (08fa3af) | cell shares |
+| SLVT share | at most 28% of cells | slice 9.9%, top 11.9% (08fa3af) | cell shares |
 | Static IR drop, slice | 0.5% (of 2.5% per rail) | 0.30% in sign-off (62510a8) | sign-off ir |
 | Slice power, workload | no bound | 34.0 mW in sign-off (62510a8) | sign-off power |
 | Slice utilization at the floorplan | 66% | 60.5% (b228dd6), listed | floorplan check |
 | Channels between slices | at most 10 um | 9.9 um (0aaa9e4) | floorplan check |
-| Router violations | 0 | slice 0 (b228dd6), top 0 (a8efaae) | flow route and ECO stages |
+| Router violations | 0 | slice 0 (b228dd6), top 0 (08fa3af) | flow route and ECO stages |
 | Slice cells (planned 39,000) | at most 117,000 synthesized | 18,367 synthesized, 25,557 routed (b228dd6) | synthesis, final stage |
-| Top cells (planned 28,000) | at most 84,000 synthesized | 70,405 routed (a8efaae) | final stage |
-| Equivalence of the routed netlists with the RTL | proved | both levels (a8efaae) | equivalence |
-| Scan shift through every chain | no wrong bit | 8 slice chains, 9 top chains (a8efaae) | scan shift |
+| Top cells (planned 28,000) | at most 84,000 synthesized | 71,339 routed (08fa3af) | final stage |
+| DRC deck, top, judged rules | no marker | 10,994 of M4.W.3, all on the memories' supply pins inside the slices (08fa3af), listed as a tool row | sign-off drc, memory marker check |
+| Equivalence of the routed netlists with the RTL | proved | both levels (08fa3af) | equivalence |
+| Scan shift through every chain | no wrong bit | 8 slice chains, 9 top chains (08fa3af) | scan shift |
 | Mutants caught | 85% of 30, 70% of 20 in control | both levels pass (9371caa) | sign-off mutants |
 | RTL coverage, lines and branches | 90% | 100% (fe669ff) | sign-off coverage |
 
@@ -98,7 +114,8 @@ steps.
 since the router's results depend on the thread count. Stages are redone
 when the content of their inputs changes. `make handoff` collects the
 hand-off views in `build/handoff`, and `make signoff` rebuilds every level,
-runs the sign-off command on each in full and every own check.
+runs the sign-off command on each in full and every own check, with the
+memory marker check that stands in for the top's M4.W.3 rule.
 
 The project needs the installed sign-off command `signoff`, which is its
 sign-off, and the tools listed with their versions and steps in
