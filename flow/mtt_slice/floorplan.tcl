@@ -234,9 +234,15 @@ pdngen
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
-# All pins lie on the south edge, the one that faces the spine: requests
-# on the west half, bursts on the east half, the update group west of the
-# clock, which sits at the centre, and the remaining ports east of it.
+# All pins lie on the south edge, the one that faces the spine, the clock
+# at the centre. Each group lies below the logic that reads or drives it,
+# since a pin under the middle-east column adds a net to the pin band below
+# it, the only way between the two halves: the update group below the west
+# column and channel, whose stages write the region and level-1 tables
+# first; requests below the middle-west column and channel, beside the
+# issue logic; reset and the tables' status beside the clock; bursts,
+# events and scan east of the middle-east column, beside the burst queue,
+# the event counters and most of the flops.
 proc bus_ports {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -274,18 +280,16 @@ proc place_pin_row {ports from to} {
   }
 }
 
-set request [bus_ports {req_valid req_ready req_src* req_data*}]
 set update  [bus_ports {upd_valid upd_ready upd_data*}]
-set other   [bus_ports {rst_n tables_ready evt_* scan_en scan_in* scan_out*}]
-set burst   [bus_ports {bst_valid bst_ready bst_dst* bst_data*}]
+set request [bus_ports {req_valid req_ready req_src* req_data*}]
+set status  [bus_ports {rst_n tables_ready}]
+set burst   [bus_ports {bst_valid bst_ready bst_dst* bst_data* evt_* scan_en scan_in* scan_out*}]
 
 set centre [expr {$die_width / 2}]
 set gap 1.0
 set edge 2.0
-set update_from [expr {$centre - $gap - ([llength $update] - 1) * $pin_pitch}]
-set other_to [expr {$centre + $gap + ([llength $other] - 1) * $pin_pitch}]
-place_pin_row $request $edge [expr {$update_from - $gap}]
-place_pin_row $update $update_from [expr {$centre - $gap}]
+place_pin_row $update  $edge [expr {$middle_west_left - $gap}]
+place_pin_row $request $middle_west_left [expr {$centre - $gap}]
 place_pin_row clk $centre $centre
-place_pin_row $other [expr {$centre + $gap}] $other_to
-place_pin_row $burst [expr {$other_to + $gap}] [expr {$die_width - $edge}]
+place_pin_row $status  [expr {$centre + $gap}] [expr {$centre + $gap + ([llength $status] - 1) * $pin_pitch}]
+place_pin_row $burst   [expr {$middle_east_right + $gap}] [expr {$die_width - $edge}]
