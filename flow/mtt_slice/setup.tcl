@@ -12,7 +12,7 @@ set sdc_files {
 # Floorplan
 # ---------------------------------------------------------------------------
 set utilization     0.655
-set pin_band        25.0
+set pin_band        27.0
 set min_channel     8.0
 
 # Shares of the west, middle and east channels: the east one faces the
