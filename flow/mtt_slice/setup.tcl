@@ -12,6 +12,10 @@ set sdc_files {
 # Floorplan
 # ---------------------------------------------------------------------------
 set utilization     0.655
+
+# The pin band is the only way between the channels. At 25 um and 66% the
+# router counted 685 tracks across it below the middle-east column for 846
+# nets; at 27 um it counts 720, for two rows' height off the channels' width.
 set pin_band        27.0
 set min_channel     8.0
 
