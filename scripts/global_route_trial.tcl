@@ -20,6 +20,7 @@ set channel_buffers 0
 set channel_buffer_depth 2.0
 set place_options   {}
 set route_layer_adjustment 0.25
+set route_layer_adjustments {}
 set clock_route_layers {}
 set route_repair_timing 1
 set hold_margin     5
@@ -54,6 +55,9 @@ regexp {^M(\d+)-M(\d+)$} $signal_layers -> low_layer high_layer
 for {set layer $low_layer} {$layer <= $high_layer} {incr layer} {
   set_global_routing_layer_adjustment M$layer $route_layer_adjustment
 }
+dict for {layer share} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
 
 # A route that ends with congestion is reported, not stopped on, so that
 # its slack is still read.
@@ -68,7 +72,9 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
-if {!$routed} return
+if {!$routed} {
+  exit
+}
 
 # ---------------------------------------------------------------------------
 # Repair on the global routes

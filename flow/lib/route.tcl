@@ -20,6 +20,9 @@ for {set layer $low_layer} {$layer <= $high_layer} {incr layer} {
 foreach layer $signal_layer_list {
   set_global_routing_layer_adjustment $layer $route_layer_adjustment
 }
+dict for {layer share} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
 global_route -congestion_report_file $build_dir/5_route.congestion.drc -verbose
 
 # ---------------------------------------------------------------------------

@@ -36,6 +36,7 @@ set hold_cells        {}
 
 # Routing
 set route_layer_adjustment 0.25
+set route_layer_adjustments {}
 # Fillers of every flavour, since a gap takes the implant of its neighbours
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
