@@ -11,11 +11,12 @@ set sdc_files {
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-set utilization     0.655
+set utilization     0.645
 
 # The pin band is the only way between the channels. At 25 um and 66% the
 # router counted 685 tracks across it below the middle-east column for 846
-# nets; at 27 um it counts 720, for two rows' height off the channels' width.
+# nets; at 27 um it counts 720, for a core 2.16 um taller and 1.3 um
+# narrower.
 set pin_band        27.0
 set min_channel     8.0
 
