@@ -11,7 +11,7 @@ set sdc_files {
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-set utilization     0.645
+set utilization     0.64
 
 # The pin band is the only way between the channels. At 25 um and 66% the
 # router counted 685 tracks across it below the middle-east column for 846
