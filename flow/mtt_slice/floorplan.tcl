@@ -26,9 +26,11 @@ if {[llength [find_instances fakeram*]] != 9} {
 # macros at the planned utilization. Its height is the tallest column plus
 # the pin band, rounded up to the grid on which rows and M4 tracks meet
 # (2.16 um), and its width follows from the area on the placement and M5
-# track grid (0.432 um). The netlist of 32 contexts holds 3,778 um2 of
-# cells, which with 11,539 um2 of macros at 66% asks for 23,208 um2: a
-# core 194.4 um high (168 + 25, rounded up) and 119.2 um wide.
+# track grid (0.432 um). The netlist of 32 contexts holds 3,768 um2 of
+# cells, which with 11,539 um2 of macros at 64% asks for 23,917 um2: a
+# core 196.56 um high (169 + 27, rounded up) and 121.8 um wide. Taps and
+# end caps add about half a point to the utilization that the floorplan
+# check measures.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
