@@ -18,3 +18,5 @@ r07,mtt_slice,6_final,b228dd6,8.6,0.0,7.6,,0,4454.2,60.5% with column-corner box
 r07,goshen_mtt,6_final,b228dd6,-15.5,-49.5,7.2,,0,11861.5,on routed slice views; the WNS is the functional timing of scan hops into the slices' scan inputs which sign-off holds
 r08,goshen_mtt,6_final,80e142c,14.7,0.0,5.2,,0,11774.5,local trees balanced after routing; scan_in setup false in the functional mode
 r08,goshen_mtt,6_final,a8efaae,14.7,0.0,5.5,,0,11774.9,kept nets that miss their slew limit released in the ECO
+r09,mtt_slice,5_route,10eaeff,-290.4,-23317.5,,14,,4298.9,66.1% with pins by consumer and a 27 um pin band; global route only; 14 gcell edges short
+r09,mtt_slice,5_route,b2f6039,-9.2,-9.3,6.5,0,,4326.7,64.45%; global route and its repair only; WNS -126.6 before repair; no detailed route

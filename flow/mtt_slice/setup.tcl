@@ -83,7 +83,7 @@ set route_layer_adjustment 0.25
 # M5 keeps a tenth of its tracks in hand, not a quarter. No cell has a pin
 # on it, the memories' pins are on M4 and the slice's own lie on the south
 # edge, so the share kept for pin access went unused there, while the
-# channels ran out of vertical tracks: at 64.5% M3 was 61% used and M5 32%.
+# channels ran out of vertical tracks: at 64.5% M3 was 58% used and M5 31%.
 set route_layer_adjustments {M5 0.10}
 
 # Clock nets on M4 and M5, as their estimate assumes: left to any layer,
