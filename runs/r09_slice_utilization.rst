@@ -144,3 +144,17 @@ Edges short after repair        0                4
 * The floorplan check passes the utilization within its tolerance but
   fails while the row floorplan_slice_utilization stays listed as
   pending. The top was not rebuilt on the new slice outline.
+
+5 Detailed Route at 64.45%
+==========================
+
+The files of commit b2f6039, built from synthesis with the pinned 12
+threads, routed in 2,188 s and left 66 violations (32 shorts, 14 end-of-line
+keep-outs, 11 cut spacings, 6 end-of-line spacings, 2 corner spacings, 1
+metal spacing), so the ECO stage refused the route. They lie in the east
+channel beside the validity banks (x 80 to 90 um, at y 120, 150 and 190
+um: 42), at the middle channel's mouth (x 40 to 60 um, y 20 to 40 um: 20)
+and in the west channel beside the level-1 banks (4). Setup after the
+route stage was -32.1 ps (TNS -75.6 ps), hold +6.6 ps, and hold buffers
+took 5.56% of the cell area. The floorplan is therefore not adopted; the
+east channel's vertical tracks are the first place to cure.
