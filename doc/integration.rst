@@ -9,12 +9,37 @@ Goshen-MTT Integration Notes
 1 Hand-off Views
 ================
 
-The block will be handed over as GDS, LEF, Liberty at SS, TT and FF, the
-final netlists of both levels, their parasitics and the constraints of the
-two modes. Routing and the final views are not built yet, so this section
-lists what the hand-off will hold. Flat timing of the block needs both
-netlists and the slice parasitics read once for each of ``u_slice0`` to
-``u_slice7``.
+``make handoff`` collects the views of the routed unit in
+``build/handoff``, with a manifest of their checksums and the commit that
+built them. The following table gives the views.
+
+============ ============================================================
+View         Files
+============ ============================================================
+GDS          ``goshen_mtt.gds``, the assembled unit with its eight slices
+LEF          ``goshen_mtt.lef``, and ``mtt_slice.lef`` for the slice
+Liberty      ``goshen_mtt_{ss,tt,ff}.lib`` and ``mtt_slice_{ss,tt,ff}.lib``
+Netlist      ``goshen_mtt.v`` and ``mtt_slice.v``, the routed netlists
+SPEF         ``goshen_mtt.spef`` and ``mtt_slice.spef``, extracted once
+             with the kit's extraction rules
+SDC          ``goshen_mtt.{func,shift}.sdc`` and ``mtt_slice.{func,shift}.sdc``
+============ ============================================================
+
+Flat timing of the unit needs both netlists, with the slice parasitics
+read once for each of ``u_slice0`` to ``u_slice7``.
+
+The platform memories (``fakeram_256x128``, ``fakeram_256x64`` and
+``fakeram7_64x256``) stand in the GDS as empty cells, so the integration
+merges their layouts. Each slice grid lands via pads on the memories' M4
+supply pins. The pads are 96 nm tall, as the pins are, an even multiple of
+M4's minimum width, which the kit deck's rule M4.W.3 flags. The slice's
+sign-off leaves such markers inside a memory's pins to the memory, and the
+top's counts them (the 'tool:' row of the pending list).
+
+The slice cell of the GDS also holds four boxes on layer 31/0 at the
+column corners. They are the soft placement blockages of the slice's
+placement, which the GDS writer keeps. The layer is not drawn by the kit,
+so the merge may drop them.
 
 2 Pins
 ======
