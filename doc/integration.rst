@@ -76,19 +76,19 @@ budgets of the specification count from that arrival:
 
 The following table gives the clock arrivals after the clock pin in the
 routed layouts of both levels, timed flat on their extracted parasitics
-(layout and figures of commit a8efaae; late arrivals). After routing, the
+(layout and figures of commit 08fa3af; late arrivals). After routing, the
 top's own registers are balanced to the slices' mean on the extracted
 wires.
 
 ========================== ============ ============
 Figure                     SS           FF
 ========================== ============ ============
-Slice clock pins (taps)    226 to 228   161 to 163
+Slice clock pins (taps)    230 to 232   164 to 166
                            ps           ps
 Tap spread                 2.0 ps       1.8 ps
-Top registers, mean        480.6 ps     303.8 ps
-Slice registers, mean      489.1 ps     313.4 ps
-All registers, mean        487.0 ps     311.1 ps
+Top registers, mean        488.9 ps     307.1 ps
+Slice registers, mean      493.3 ps     316.4 ps
+All registers, mean        492.2 ps     314.2 ps
 ========================== ============ ============
 
 An engine clocked earlier than this launches into the abutting port
