@@ -36,10 +36,10 @@ M4's minimum width, which the kit deck's rule M4.W.3 flags. The slice's
 sign-off leaves such markers inside a memory's pins to the memory, and the
 top's counts them (the 'tool:' row of the pending list).
 
-The slice cell of the GDS also holds four boxes on layer 31/0 at the
-column corners. They are the soft placement blockages of the slice's
-placement, which the GDS writer keeps. The layer is not drawn by the kit,
-so the merge may drop them.
+The GDS also holds the placement blockages on layer 31/0, four at the
+slice's column corners and ten in the top cell over the slices and the
+spine. They guide only the placer, and the kit has no such layer, so the
+merge may drop them.
 
 2 Pins
 ======
