@@ -17,6 +17,8 @@ set listed   [expr {[info exists ::env(LISTED)] ? $::env(LISTED) : 30}]
 set cut_x    [expr {[info exists ::env(CUT_X)] ? $::env(CUT_X) : ""}]
 
 read_db $stage_db
+source flow/lib/channels.tcl
+proc block {} { return [ord::get_db_block] }
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -27,22 +29,7 @@ proc um {dbu} {
 # ---------------------------------------------------------------------------
 # Columns
 # ---------------------------------------------------------------------------
-set boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend boxes [list [$box xMin] [$box xMax] [$box yMin]]
-}
-set columns {}
-foreach box [lsort -integer -index 0 $boxes] {
-  lassign $box x0 x1 y0
-  if {[llength $columns] && $x0 < [lindex $columns end 1]} {
-    lassign [lindex $columns end] c0 c1 cy
-    lset columns end [list [expr {min($c0, $x0)}] [expr {max($c1, $x1)}] [expr {min($cy, $y0)}]]
-  } else {
-    lappend columns [list $x0 $x1 $y0]
-  }
-}
+set columns [macro_columns]
 set band_top [tcl::mathfunc::min {*}[lmap entry $columns { lindex $entry 2 }]]
 
 # ---------------------------------------------------------------------------
