@@ -159,12 +159,12 @@ whether such a clear stands.
 5 Mutant Check
 ==============
 
-Both levels were run with --only mutants on the bench of commit e60b2d5,
+Both levels were run with --only mutants on the bench of commit d74ae63,
 against the lists of commit 918d686. The bars are 85% of the mutants drawn
 over all modules and 70% of those in control logic.
 
 ======= ======== ============ ============ ===========================
-Level   Draw     918d686      e60b2d5      Survivors at e60b2d5
+Level   Draw     918d686      d74ae63      Survivors at d74ae63
 ======= ======== ============ ============ ===========================
 top     all      26 of 30     26 of 30     2, 20, 22, 27
 top     control  16 of 20     17 of 20     91, 92, 99
