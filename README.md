@@ -29,23 +29,23 @@ with no violation and meets setup and hold in the flow (+29.6 / +4.7 ps)
 and in the sign-off command's slack check (48 of 48 items; functional SS
 setup +35.2 ps, FF hold +4.1 ps).
 
-The top's whole sign-off run on the layout of commit 08fa3af had not ended
-when this was written
+The top's whole sign-off run on the layout of commit 08fa3af (files of
+commit 918d686) had not ended when this was written
 ([runs/signoff_goshen_mtt_partial.txt](runs/signoff_goshen_mtt_partial.txt)).
-Lock, rebuilt, design, size, structure, bench, coverage, equiv, rtl,
-gatesim, mutants, lvs, placement, parasitics, electrical, slack, corners
-and grid passed. Drc failed on one rule, M4.W.3, which stays open as a
-'tool:' row: at the top the command reads the platform's memories inside
-the slices as empty cells, where the slice's own run takes them as their
-LEF pins, so the via pads on the memories' M4 supply pins are flagged on
-their own. All 10,994 markers lie on such pins, which
-`make check-memory-markers` proves in its place (it fails on a marker off
-the pins). The M6 width markers of the run before are gone since the grid's
-M5-to-M8 via stacks were capped at eight rows of cuts. Power, ir, routing,
-macros, clocks, sdc, constrained, exceptions, crossings and levels had not
-reported yet; a partial run on the layout of commit 0191f0f passed grid,
-crossings, macros and ir, and its SDC audit of each mode (constrained)
-takes over three hours.
+Lock, rebuilt, size, structure, design, equiv, rtl, coverage, bench,
+placement, gatesim, mutants, lvs, crossings, grid, power, macros,
+parasitics, electrical, slack and corners passed. Drc is open on one rule,
+M4.W.3, as a 'tool:' row, tried again with the same 10,994 markers: at the
+top the command reads the platform's memories inside the slices as empty
+cells, where the slice's own run takes them as their LEF pins and leaves
+the markers on those pins to the memory, so the via pads on the memories'
+M4 supply pins are flagged. `make check-memory-markers` stands in and
+passed on this run's markers (every one on such a pin; it fails on a
+marker moved off the pins). Ir, routing, clocks, sdc, constrained,
+exceptions and levels had not reported; the SDC audit of each mode takes
+about 2.5 hours and the modes run one after the other. A partial run on the
+layout of commit 0191f0f, with the same constraints, passed ir, exceptions,
+constrained (19 of 19), clocks and sdc.
 
 In the functional mode the scan hops into the slices are false for setup
 (scan_en holds every scan mux on its data pin; the reason and its proof
@@ -54,6 +54,18 @@ routing, the top's local clock trees are balanced on the extracted wires
 to the slices' mean register arrival. Each open item stands in
 [signoff/pending](signoff/pending) with its figure and cause: the slice's
 utilization (60.5% against 66%) and the M4.W.3 tool row.
+
+The following weaknesses were found and are not changed in this layout:
+
+- After a core reset of a few cycles during a waiting APB access, the core
+  side carries that access out again, which the specification's section
+  10.1 excludes. No port shows it, since the access is a read whose answer
+  is dropped or a CLEAR of counters that the reset has already zeroed
+  (run record r11).
+- The routed top keeps nine buffers with open outputs, which drove the
+  scan outputs' constants before the chains were stitched.
+- The GDS carries the placement blockages on layer 31/0, which the kit
+  does not have (integration notes, section 1).
 
 The RTL is frozen at commit f27f94a (specification, section 17): a later
 RTL change needs a reason from a report, a review or a failing test.
@@ -87,7 +99,7 @@ The top's layout figures and the own checks come from commit 08fa3af
 | DRC deck, top, judged rules | no marker | 10,994 of M4.W.3, all on the memories' supply pins inside the slices (08fa3af), listed as a tool row | sign-off drc, memory marker check |
 | Equivalence of the routed netlists with the RTL | proved | both levels (08fa3af) | equivalence |
 | Scan shift through every chain | no wrong bit | 8 slice chains, 9 top chains (08fa3af) | scan shift |
-| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass (9371caa) | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 17 of 20, slice 29 of 30 and 20 of 20 (d74ae63, --only mutants) | sign-off mutants |
 | RTL coverage, lines and branches | 90% | 100% (fe669ff) | sign-off coverage |
 
 Run records are in [runs/](runs/); [runs/r07_slice_routed.rst](runs/r07_slice_routed.rst)
