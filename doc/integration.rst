@@ -41,6 +41,10 @@ slice's column corners and ten in the top cell over the slices and the
 spine. They guide only the placer, and the kit has no such layer, so the
 merge may drop them.
 
+The routed top netlist holds nine ``BUFx2`` cells whose outputs are open.
+They drove the constants of ``scan_out[0]`` to ``scan_out[8]`` before the
+chains were stitched, and serve no function.
+
 2 Pins
 ======
 
