@@ -72,7 +72,7 @@ Top cells                       70,405           71,339
 With this layout the hold repair after the clock balance found nothing to
 mend, where on 0191f0f's it had added 2,012 buffers for 29 endpoints.
 
-The power, ir, routing, macros, clocks, sdc, constrained, exceptions,
-crossings and levels checks of the run had not reported when this was
-written. The M6 pads of the capped stacks meet the rule by 40 nm; the
-ir check of the new grid was still to come.
+The run went on to its end and gave SIGNOFF OPEN with drc its only open
+check (runs/signoff_goshen_mtt.txt): power, ir, routing, macros, clocks,
+sdc, constrained, exceptions, crossings and levels passed on the new grid.
+The M6 pads of the capped stacks meet the rule by 40 nm.

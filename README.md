@@ -30,22 +30,20 @@ and in the sign-off command's slack check (48 of 48 items; functional SS
 setup +35.2 ps, FF hold +4.1 ps).
 
 The top's whole sign-off run on the layout of commit 08fa3af (files of
-commit 918d686) had not ended when this was written
-([runs/signoff_goshen_mtt_partial.txt](runs/signoff_goshen_mtt_partial.txt)).
-Lock, rebuilt, size, structure, design, equiv, rtl, coverage, bench,
-placement, gatesim, mutants, lvs, crossings, grid, power, macros,
-parasitics, electrical, slack and corners passed. Drc is open on one rule,
-M4.W.3, as a 'tool:' row, tried again with the same 10,994 markers: at the
-top the command reads the platform's memories inside the slices as empty
-cells, where the slice's own run takes them as their LEF pins and leaves
-the markers on those pins to the memory, so the via pads on the memories'
-M4 supply pins are flagged. `make check-memory-markers` stands in and
-passed on this run's markers (every one on such a pin; it fails on a
-marker moved off the pins). Ir, routing, clocks, sdc, constrained,
-exceptions and levels had not reported; the SDC audit of each mode takes
-about 2.5 hours and the modes run one after the other. A partial run on the
-layout of commit 0191f0f, with the same constraints, passed ir, exceptions,
-constrained (19 of 19), clocks and sdc.
+commit 918d686) ended with SIGNOFF OPEN: 29 checks passed and only drc is
+open ([runs/signoff_goshen_mtt.txt](runs/signoff_goshen_mtt.txt)). Lock,
+rebuilt, size, structure, design, equiv, rtl, coverage, bench, placement,
+gatesim, mutants, lvs, crossings, grid, power, macros, parasitics,
+electrical, slack, corners, ir, exceptions, constrained (19 of 19), clocks,
+sdc, routing, levels and goals passed. Drc is open on one rule, M4.W.3, as
+a 'tool:' row, tried again with the same 10,994 markers: at the top the
+command reads the platform's memories inside the slices as empty cells,
+where the slice's own run takes them as their LEF pins and leaves the
+markers on those pins to the memory, so the via pads on the memories' M4
+supply pins are flagged. `make check-memory-markers` stands in and passed
+on this run's markers (every one on such a pin; it fails on a marker moved
+off the pins). The run took about 8 hours 10 minutes, of which the SDC
+audit of each mode took about 2.5 hours, one mode after the other.
 
 In the functional mode the scan hops into the slices are false for setup
 (scan_en holds every scan mux on its data pin; the reason and its proof
