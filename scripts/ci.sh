@@ -10,6 +10,17 @@ failed=0
 failures=""
 mkdir -p build/ci
 
+# Free disk space for the build. A run at full size fills about 10 GB, and
+# a full disk fails every later step with an unrelated message, so a short
+# disk ends the run here with its reason.
+free_gb=$(df -P -B1G build/ | awk 'NR == 2 {print $4}')
+echo "disk: $free_gb GB free under build/"
+if [ -z "$free_gb" ] || [ "$free_gb" -lt 20 ]; then
+    echo "FAIL disk: fewer than 20 GB free under build/"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
 step() {
     local name="$1"
     shift

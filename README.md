@@ -117,7 +117,8 @@ the project's own checks
 (floorplan, tap arrivals, flat timing across both levels, clock figures,
 cell shares, scan shift and equivalence of the routed netlists with the
 RTL), each with a failing case. It closes with a count of passed and failed
-steps.
+steps. A run fills about 10 GB under `build/`, and it stops at once when
+fewer than 20 GB are free there.
 
 `make final-slice final-top` builds both levels from the RTL to GDS under
 `build/` (make it a link to a folder outside the checkout), with 12 threads,
