@@ -23,7 +23,8 @@ integration [doc/integration.rst](doc/integration.rst).
 **Not signed off.** Both levels are built from the RTL through routing, a
 routed ECO, extraction and GDS, and the hand-off views are written
 (`make handoff`). The slice is signed off: its whole sign-off run on the
-routed slice gave SIGNOFF PASS
+routed slice, repeated at commit d7eb3df on a layout rebuilt from a clean
+checkout, gave SIGNOFF PASS
 ([runs/signoff_mtt_slice.txt](runs/signoff_mtt_slice.txt)). The top routes
 with no violation and meets setup and hold in the flow (+29.6 / +4.7 ps)
 and in the sign-off command's slack check (48 of 48 items; functional SS
@@ -75,7 +76,7 @@ The top's layout figures and the own checks come from commit 08fa3af
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty, slice | 900 ps | setup +7.7 ps, hold +5.7 ps in sign-off (62510a8); +8.6 / +7.6 ps in the flow (b228dd6) | sign-off slack, flow final stage |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty, slice | 900 ps | setup +7.7 ps, hold +5.7 ps in sign-off (d7eb3df); +8.6 / +7.6 ps in the flow (b228dd6) | sign-off slack, flow final stage |
 | Core clock, top (slices as their routed views) | 900 ps | setup +35.2 ps, hold +4.1 ps at FF in sign-off; +29.6 / +4.7 ps in the flow (08fa3af) | sign-off slack, flow final stage |
 | Flat timing across both levels, extracted, func SS setup | 0 ps | +8.6 ps; across slice edges +60.1 ps (08fa3af) | flat timing |
 | Flat hold, FF, both modes | 0 ps | +6.7 ps; across slice edges +23.5 ps (08fa3af) | flat timing |
@@ -87,8 +88,8 @@ The top's layout figures and the own checks come from commit 08fa3af
 | Slice tap arrivals, SS and FF | within 15 ps | 2.0 ps at 231 ps, 1.8 ps at 165 ps (08fa3af) | tap report |
 | Hold buffers | under 7% of cell area | slice 4.77%, top 3.74% (08fa3af) | cell shares |
 | SLVT share | at most 28% of cells | slice 9.9%, top 11.9% (08fa3af) | cell shares |
-| Static IR drop, slice | 0.5% (of 2.5% per rail) | 0.30% in sign-off (62510a8) | sign-off ir |
-| Slice power, workload | no bound | 34.0 mW in sign-off (62510a8) | sign-off power |
+| Static IR drop, slice | 0.5% (of 2.5% per rail) | 0.30% in sign-off (d7eb3df) | sign-off ir |
+| Slice power, workload | no bound | 34.0 mW in sign-off (d7eb3df) | sign-off power |
 | Slice utilization at the floorplan | 66% | 60.5% (b228dd6), listed | floorplan check |
 | Channels between slices | at most 10 um | 9.9 um (0aaa9e4) | floorplan check |
 | Router violations | 0 | slice 0 (b228dd6), top 0 (08fa3af) | flow route and ECO stages |
@@ -97,7 +98,7 @@ The top's layout figures and the own checks come from commit 08fa3af
 | DRC deck, top, judged rules | no marker | 10,994 of M4.W.3, all on the memories' supply pins inside the slices (08fa3af), listed as a tool row | sign-off drc, memory marker check |
 | Equivalence of the routed netlists with the RTL | proved | both levels (08fa3af) | equivalence |
 | Scan shift through every chain | no wrong bit | 8 slice chains, 9 top chains (08fa3af) | scan shift |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 17 of 20, slice 29 of 30 and 20 of 20 (d74ae63, --only mutants) | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 17 of 20, slice 29 of 30 and 20 of 20 (d74ae63, --only mutants, and d7eb3df, whole slice run) | sign-off mutants |
 | RTL coverage, lines and branches | 90% | 100% (fe669ff) | sign-off coverage |
 
 Run records are in [runs/](runs/); [runs/r07_slice_routed.rst](runs/r07_slice_routed.rst)
