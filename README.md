@@ -39,10 +39,10 @@ electrical, slack, corners, ir, exceptions, constrained (19 of 19), clocks,
 sdc, routing, levels and goals passed. Drc is open on one rule, M4.W.3, as
 a 'tool:' row, tried again in that run and once more at commit e3ef8a3
 (`--only drc` on the layout rebuilt from a clean checkout), with the same
-10,994 markers both times: at the top the command reads the platform's memories inside the slices as empty cells,
-where the slice's own run takes them as their LEF pins and leaves the
-markers on those pins to the memory, so the via pads on the memories' M4
-supply pins are flagged. `make check-memory-markers` stands in and passed
+10,994 markers both times: at the top the command reads the platform's
+memories inside the slices as empty cells, where the slice's own run takes
+them as their LEF pins and leaves the markers on those pins to the memory,
+so the via pads on the memories' M4 supply pins are flagged. `make check-memory-markers` stands in and passed
 on both runs' markers (every one on such a pin; it fails on a marker moved
 off the pins). The run took about 8 hours 10 minutes, of which the SDC
 audit of each mode took about 2.5 hours, one mode after the other.
