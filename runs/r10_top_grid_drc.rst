@@ -72,7 +72,9 @@ Top cells                       70,405           71,339
 With this layout the hold repair after the clock balance found nothing to
 mend, where on 0191f0f's it had added 2,012 buffers for 29 endpoints.
 
-The run went on to its end and gave SIGNOFF OPEN with drc its only open
-check (runs/signoff_goshen_mtt.txt): power, ir, routing, macros, clocks,
-sdc, constrained, exceptions, crossings and levels passed on the new grid.
-The M6 pads of the capped stacks meet the rule by 40 nm.
+The power, ir, routing, macros, clocks, sdc, constrained, exceptions,
+crossings and levels checks had not reported in this run when it was
+written up. A later whole run on the same layout (files of commit 918d686,
+after the M6.W.2 row was removed) ended with SIGNOFF OPEN and drc its only
+open check (runs/signoff_goshen_mtt.txt), so all of them passed on the new
+grid. The M6 pads of the capped stacks meet the rule by 40 nm.
