@@ -8,10 +8,7 @@ THREADS   ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME THREADS
 
-include tools/tools.mk
-include tools/sim.mk
-include tools/eqcheck.mk
-include tools/analysis.mk
+include tools/include.mk
 
 BUILD := build
 SLICE := mtt_slice
