@@ -99,7 +99,7 @@ is free.
    * - APB against a core reset
      - An access to a core register while the core reset is asserted, or one
        that is waiting when it asserts, ends with ``PSLVERR``. It is never
-       carried out after the reset.
+       carried out after the reset, however short the reset.
 
 4 Resets
 ========
@@ -120,7 +120,11 @@ the context engine has written its region ends with REGION_MISS.
 
 While ``presetn`` is low, ``pready``, ``pslverr`` and ``prdata`` are low.
 SCRATCH reads 0 afterwards. Traffic, tables and counters are not affected. A
-core register access that was waiting is dropped.
+core register access that was waiting is dropped and never answered. A
+waiting CLEAR stands if ``presetn`` falls at or after the fifth ``pclk``
+edge of the transfer (the first edge with ``psel`` sampled high is the
+first), and is not carried out if it falls before the fourth. The
+Goshen-MTT Specification, section 10.2, gives the handshake's edges.
 
 5 Registers
 ===========

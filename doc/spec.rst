@@ -473,7 +473,9 @@ therefore always cleared by a core reset.
 
 An APB access to a core register while the core reset is asserted, or one
 that is waiting when it asserts, ends with ``PSLVERR``. After reset the core
-side acts only on a new access, so no access is replayed. ID, STATUS and
+side acts only on a new access, so no access is replayed, however short the
+reset. A waiting CLEAR that the reset cuts off is therefore never carried out
+after the reset, and the counters stay as the reset left them. ID, STATUS and
 SCRATCH answer as usual.
 
 10.2 APB reset alone
@@ -481,7 +483,16 @@ SCRATCH answer as usual.
 
 From the first ``pclk`` edge at which ``presetn`` is low, and while it stays
 low, ``pready``, ``pslverr`` and ``prdata`` are low and SCRATCH is cleared. An access to the core that is waiting is dropped by the
-core side. Traffic, tables and counters are not affected.
+core side and never answered. Traffic, tables and counters are not affected.
+
+A core access passes the handshake at fixed ``pclk`` edges. Counting the
+first edge at which ``psel`` is sampled high as edge 1, the request to the
+core rises at edge 4, and the core side carries a CLEAR out within six
+``clk`` cycles of that edge, so before edge 5. A CLEAR that is waiting when
+``presetn`` asserts therefore stands if the reset asserts at or after
+edge 5, and is not carried out if it asserts before edge 4. Between the two
+either can happen. In every case the access is dropped, so software that
+resets the APB side during a CLEAR reads the counters again.
 
 11 Latency
 ==========
@@ -664,3 +675,10 @@ table-clear register for the run banks' write data) was called for by the
 routed slice's timing. Both levels have since been routed, extracted and
 proved equal to this RTL. A later change to the RTL needs a reason from a
 report, a review or a failing test, given in its commit.
+
+One such change has been made since. The core-domain synchroniser of the
+register handshake's request is cleared by the APB reset alone, so that a
+request that the APB side still holds after a short core reset is seen
+high and not started again (section 10.1). A bench run with a probe on the
+handshake had shown the core side carrying a waiting read and a waiting
+CLEAR out again a few nanoseconds after such a reset.

@@ -56,13 +56,15 @@ module mtt_core_regs
   logic [31:0]                     selected_count;
 
   // Handshake
-  // An APB reset drops a waiting access, and after either reset the
-  // request must be seen low before a new access starts, so none is replayed.
+  // An APB reset drops a waiting access. The request synchroniser is not
+  // cleared by the core reset, so that after a short core reset a request
+  // still held by the APB side is seen high, and request_seen (set by
+  // either reset) keeps it from starting again until it has fallen.
   assign handshake_rst_n = rst_n && apb_rst_n;
 
   mtt_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (handshake_rst_n),
+    .rst_n    (apb_rst_n),
     .async_in (access_request),
     .sync_out (request_sync)
   );
