@@ -31,21 +31,39 @@ proc scan_rewire {iterm net} {
   $iterm connect $net
 }
 
-# Gives a port the net given in place of its constant one; a tie cell left
-# without a load goes at the end of the stitching
+# Gives a port the net given in place of its constant one. Synthesis drove
+# the constant through a buffer, which is removed with its net, so that no
+# cell is left without a load; the tie cell goes at the end of the stitching.
 proc scan_drive_port {port_name net} {
   set port [[block] findBTerm $port_name]
   set old [$port getNet]
   if {$old ne "NULL"} {
     $port disconnect
-    if {![llength [$old getBTerms]] && [llength [$old getITerms]] <= 1} {
-      foreach iterm [$old getITerms] {
-        $iterm disconnect
-      }
-      odb::dbNet_destroy $old
-    }
+    scan_remove_unread $old
   }
   $port connect $net
+}
+
+# Removes a net that nothing reads, and the buffers that drove it back to
+# the first net that is still read
+proc scan_remove_unread {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} return
+      set driver $iterm
+    }
+    set next NULL
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} return
+      set next [[$inst findITerm A] getNet]
+      puts "scan_drive_port: [$inst getName] removed, its output no longer read"
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }
 
 # Flops ordered along a strip: up the west half, down the east half
