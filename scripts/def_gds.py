@@ -112,6 +112,10 @@ def main():
     options.lefdef_config.lef_files = args.lef
     options.lefdef_config.read_lef_with_def = False
 
+    # Placement blockages would go to a layer of the reader's own (31/0),
+    # which the kit does not have.
+    options.lefdef_config.produce_placement_blockages = False
+
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.cell(args.design)
