@@ -117,3 +117,15 @@ set hold_margin         10
 # tenth 8 edges were left over, all with free tracks, and detailed routing
 # closed without a violation.
 set route_layer_adjustment 0.10
+
+# Fill takes the widest cells first. With two-site fillers alone, the
+# spine and strips held 1.5 million of them, nine in ten instances of the
+# database, which then weighed 440 MB. Sign-off reserves memory by that
+# size and so ran its timing sessions one at a time. The decaps of each
+# flavour are spacers with no signal pin.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$flavour
+  }
+}
