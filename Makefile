@@ -288,6 +288,41 @@ check-floorplan-fails-top: $(TOP_DIR)/3_place.odb $(SLICE_VIEWS)
 	@echo "check failed on the turned slice, as it must"
 
 # ---------------------------------------------------------------------------
+# Loads and GDS layers
+# ---------------------------------------------------------------------------
+# Every cell of a routed level drives a load, and each level's GDS holds
+# only the kit's layers.
+CELL_LEFS   = $(filter-out $(KIT_DIR)/lef/asap7_tech%,$(KIT_LEFS))
+CHECK_LOADS = python3 scripts/check_loads.py
+CHECK_GDS   = python3 scripts/check_gds_layers.py --layers $(KIT_DIR)/KLayout/asap7.lyp
+
+.PHONY: check-loads check-loads-fails check-gds-layers check-gds-layers-fails
+check-loads: $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb $(SLICE_VIEWS)
+	$(CHECK_LOADS) --level $(SLICE) --netlist $(SLICE_DIR)/6_final.v --lef $(CELL_LEFS)
+	$(CHECK_LOADS) --level $(TOP) --netlist $(TOP_DIR)/6_final.v --lef $(CELL_LEFS) $(SLICE_DIR)/$(SLICE).lef
+
+check-gds-layers: $(SLICE_DIR)/6_final.gds $(TOP_DIR)/6_final.gds
+	$(CHECK_GDS) $^
+
+# Each check must fail on a bad input: a buffer whose output is left open,
+# a shape on a layer that the kit does not have.
+check-loads-fails: $(SLICE_DIR)/6_final.odb
+	@mkdir -p $(SLICE_DIR)/cases
+	python3 tests/cases/output_open.py $(SLICE_DIR)/6_final.v $(SLICE_DIR)/cases/output_open.v
+	@if $(CHECK_LOADS) --level $(SLICE) --netlist $(SLICE_DIR)/cases/output_open.v --lef $(CELL_LEFS) \
+	  > $(SLICE_DIR)/cases/output_open.log; then echo "check passed a cell with its output open"; exit 1; fi
+	@grep '^FAIL loads_$(SLICE): 1 cells drive no load' $(SLICE_DIR)/cases/output_open.log
+	@echo "check failed on the open output, as it must"
+
+check-gds-layers-fails: $(SLICE_DIR)/6_final.gds
+	@mkdir -p $(SLICE_DIR)/cases
+	python3 tests/cases/gds_foreign_layer.py $< $(SLICE_DIR)/cases/foreign_layer.gds
+	@if $(CHECK_GDS) $(SLICE_DIR)/cases/foreign_layer.gds > $(SLICE_DIR)/cases/foreign_layer.log; then \
+	  echo "check passed a shape on a foreign layer"; exit 1; fi
+	@grep '^FAIL gds_layers: .* holds 31/0' $(SLICE_DIR)/cases/foreign_layer.log
+	@echo "check failed on the foreign layer, as it must"
+
+# ---------------------------------------------------------------------------
 # Memory pins in the top's DRC
 # ---------------------------------------------------------------------------
 # Stands in for the top's M4 width rule, which the sign-off command flags on

@@ -107,6 +107,10 @@ step slice-routed signoff run signoff/mtt_slice.toml --only placement,macros,gri
 # figures, cell shares and scan shift, each with its failing case
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-fails
+step loads make check-loads
+step loads-bad-input make check-loads-fails
+step gds-layers make check-gds-layers
+step gds-layers-bad-input make check-gds-layers-fails
 step taps make taps-top
 step taps-bad-input make taps-top-fails
 step flat-timing make flat-timing

@@ -44,6 +44,10 @@ step memory-markers-bad-input make check-memory-markers-fails
 # Own checks on the routed layouts, each with its failing case
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-fails
+step loads make check-loads
+step loads-bad-input make check-loads-fails
+step gds-layers make check-gds-layers
+step gds-layers-bad-input make check-gds-layers-fails
 step taps make taps-top
 step taps-bad-input make taps-top-fails
 step flat-timing make flat-timing
