@@ -483,7 +483,8 @@ SCRATCH answer as usual.
 
 From the first ``pclk`` edge at which ``presetn`` is low, and while it stays
 low, ``pready``, ``pslverr`` and ``prdata`` are low and SCRATCH is cleared. An access to the core that is waiting is dropped by the
-core side and never answered. Traffic, tables and counters are not affected.
+core side and never answered. Traffic, tables, counters and STATUS are not
+affected, and STATUS reads as before from the first access after the reset.
 
 A core access passes the handshake at fixed ``pclk`` edges. Counting the
 first edge at which ``psel`` is sampled high as edge 1, the request to the
@@ -676,9 +677,12 @@ routed slice's timing. Both levels have since been routed, extracted and
 proved equal to this RTL. A later change to the RTL needs a reason from a
 report, a review or a failing test, given in its commit.
 
-One such change has been made since. The core-domain synchroniser of the
-register handshake's request is cleared by the APB reset alone, so that a
-request that the APB side still holds after a short core reset is seen
-high and not started again (section 10.1). A bench run with a probe on the
-handshake had shown the core side carrying a waiting read and a waiting
-CLEAR out again a few nanoseconds after such a reset.
+Two such changes have been made since. Either reset now sets the
+core-domain synchroniser of the register handshake's request, so that a
+request that the APB side still holds after a short reset of either domain
+is seen high and not started again (section 10.1). A bench run with a
+probe on the handshake had shown the core side carrying a waiting read and
+a waiting CLEAR out again a few nanoseconds after such a reset. The
+``pclk`` copy of ``tables_ready`` now follows the core reset alone, so that
+STATUS reads the same across an APB reset (section 10.2), where a bench
+case had read bit 1 low in the first cycle after the APB reset.

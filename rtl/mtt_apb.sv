@@ -76,9 +76,11 @@ module mtt_apb
     .sync_rst_n  (core_rst_n)
   );
 
+  // Follows the core domain alone, so that STATUS reads the same across an
+  // APB reset
   mtt_sync u_tables_ready_sync (
     .clk      (pclk),
-    .rst_n    (apb_rst_n),
+    .rst_n    (core_rst_n),
     .async_in (tables_ready),
     .sync_out (tables_ready_sync)
   );

@@ -56,15 +56,17 @@ module mtt_core_regs
   logic [31:0]                     selected_count;
 
   // Handshake
-  // An APB reset drops a waiting access. The request synchroniser is not
-  // cleared by the core reset, so that after a short core reset a request
-  // still held by the APB side is seen high, and request_seen (set by
-  // either reset) keeps it from starting again until it has fallen.
+  // Either reset sets the synchronised request and request_seen, so that
+  // an access that the APB side still holds when the core side leaves a
+  // short reset of either domain is not started again: a new access starts
+  // only once the request has been seen low.
   assign handshake_rst_n = rst_n && apb_rst_n;
 
-  mtt_sync u_request_sync (
+  mtt_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk      (clk),
-    .rst_n    (apb_rst_n),
+    .rst_n    (handshake_rst_n),
     .async_in (access_request),
     .sync_out (request_sync)
   );
