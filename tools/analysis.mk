@@ -1,5 +1,5 @@
 # ===========================================================================
-# analysis.mk : flat timing, clock, cell share and scan shift checks
+# analysis.mk : flat timing, clock, cell share, scan and hand-off checks
 # ===========================================================================
 
 # Included anywhere, this file leaves the default goal as it was.
@@ -25,7 +25,7 @@ CLOCK_TREES   = $(if $(filter 11,$(call analysis_input,mtt_slice,tree,ss)$(call 
 .SECONDEXPANSION:
 .PHONY: analysis analysis-fails analysis-inputs flat-timing clock-figures cell-shares \
         scan-shift scan-shift-slice scan-shift-top flat-timing-fails clock-figures-fails \
-        cell-shares-fails scan-shift-fails
+        cell-shares-fails scan-shift-fails slice-positions slice-positions-fails
 
 analysis: flat-timing clock-figures cell-shares scan-shift
 
@@ -88,6 +88,21 @@ $(FLAT_DIR)/%/flat_timing.txt: $(FLAT_DEPS) scripts/flat_timing.tcl
 
 flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%/flat_timing.txt)
 	python3 scripts/check_flat_timing.py $^
+
+# ---------------------------------------------------------------------------
+# Slice positions
+# ---------------------------------------------------------------------------
+# Port slack of each slice copy, and its slice side against the abstract's
+# port budgets
+POSITIONS_DIR    = $(ANALYSIS_DIR)/positions
+POSITIONS        = $(FLAT_RUNS:%=$(POSITIONS_DIR)/%/slice_positions.txt)
+POSITIONS_TABLE ?= $(POSITIONS_DIR)/table.txt
+
+$(POSITIONS_DIR)/%/slice_positions.txt: $(FLAT_DEPS) scripts/slice_positions.tcl
+	$(call flat_session,scripts/slice_positions.tcl,$*,$(@D))
+
+slice-positions: $(POSITIONS)
+	python3 scripts/check_slice_positions.py --budgets signoff/mtt_slice.toml --table $(POSITIONS_TABLE) $^
 
 # ---------------------------------------------------------------------------
 # Clock figures
@@ -181,6 +196,12 @@ flat-timing-fails: $(ANALYSIS_DIR)/inputs.txt $$(call estimated,ss) $(NO_PENDING
 	$(call expect_failure,python3 scripts/check_flat_timing.py --pending $(NO_PENDING) $(CASES_DIR)/flat/flat_timing.txt,$(CASES_DIR)/flat/check.log,^FAIL flat_timing_func_ss_setup)
 	@echo "flat timing failed on the short period, as it must"
 
+slice-positions-fails: $(POSITIONS)
+	@mkdir -p $(POSITIONS_DIR)/case
+	python3 tests/cases/port_budget_cut.py signoff/mtt_slice.toml $(POSITIONS_DIR)/case/mtt_slice_cut.toml
+	$(call expect_failure,python3 scripts/check_slice_positions.py --budgets $(POSITIONS_DIR)/case/mtt_slice_cut.toml $^,$(POSITIONS_DIR)/case/check.log,^FAIL slice_positions_func_u_slice[0-7]_requests_out)
+	@echo "slice positions failed on the cut budget, as they must"
+
 CLOCK_CASE_NETLIST = $(CASES_DIR)/clock/goshen_mtt_late_tap.v
 
 clock-figures-fails: $(ANALYSIS_DIR)/inputs.txt $$(call estimated,ss) $$(call estimated,ff) $(NO_PENDING)
@@ -204,5 +225,63 @@ scan-shift-fails: $(SIM_CELLS) $(ANALYSIS_DIR)/inputs.txt
 	python3 tests/cases/scan_enable_off.py $(SLICE_NETLIST) $(CASES_DIR)/scan/mtt_slice_enable_off.v
 	$(call expect_failure,( $(call scan_shift,mtt_slice,$(CASES_DIR)/scan/mtt_slice_enable_off.v,$(CASES_DIR)/scan/sim) ),$(CASES_DIR)/scan/check.log,^scan shift: FAIL 1 of 8 chains)
 	@echo "scan shift failed on the flop without scan enable, as it must"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The top timed afresh from the hand-off folder alone, against the flow's
+# final report, and the slice's LEF pins against its routed DEF and its
+# cell in the hand-off GDS. Nothing here collects the hand-off, which
+# make handoff does.
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_CHECK_DIR  = build/handoff-check
+HANDOFF_EXPECTED  ?= $(HANDOFF_CHECK_DIR)/expected.txt
+HANDOFF_THREADS   ?= 2
+HANDOFF_PNR        = laypnr -threads $(HANDOFF_THREADS) -no_splash -exit
+HANDOFF_KIT        = $(FLOW_HOME)/platforms/asap7
+HANDOFF_CASES      = $(HANDOFF_CHECK_DIR)/cases
+CHECK_HANDOFF      = python3 scripts/check_handoff.py --slack $(HANDOFF_CHECK_DIR)/slack.txt \
+                     --def build/mtt_slice/6_final.def --gds $(HANDOFF_DIR)/gds/goshen_mtt.gds \
+                     --tech-lef $(HANDOFF_KIT)/lef/asap7_tech_1x_201209.lef \
+                     --layer-map $(HANDOFF_KIT)/KLayout/asap7.lyt
+
+.PHONY: check-handoff check-handoff-fails
+
+# The final stage reports the worst slack over both corners; in this
+# layout the worst setup lies at SS and the worst hold at FF.
+$(HANDOFF_CHECK_DIR)/expected.txt: build/goshen_mtt/6_final.rpt FORCE
+	@mkdir -p $(@D)
+	awk '/^worst slack max / {print "setup_ss", $$4} /^worst slack min / {print "hold_ff ", $$4}' $< > $@
+
+# A fresh session on every call, so that its figures belong to the
+# hand-off folder named
+define handoff_session
+	@test -f $(HANDOFF_DIR)/MANIFEST || { echo "FAIL handoff: no hand-off views in $(HANDOFF_DIR), which make handoff collects"; exit 1; }
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@rm -f $(HANDOFF_CHECK_DIR)/slack.txt
+	@start=$$(date +%s); \
+	HANDOFF_DIR=$(HANDOFF_DIR) OUT_DIR=$(HANDOFF_CHECK_DIR) timeout $(ANALYSIS_SECONDS) $(HANDOFF_PNR) scripts/check_handoff.tcl \
+	  > $(HANDOFF_CHECK_DIR)/check_handoff.log 2>&1 || { tail -20 $(HANDOFF_CHECK_DIR)/check_handoff.log; exit 1; }; \
+	echo "check_handoff timing: $$(( $$(date +%s) - start )) s"
+endef
+
+check-handoff: $(HANDOFF_EXPECTED) scripts/check_handoff.tcl flow/lib/kit.tcl
+	$(handoff_session)
+	$(CHECK_HANDOFF) --expected $(HANDOFF_EXPECTED) --lef $(HANDOFF_DIR)/lef/mtt_slice.lef
+
+# Each part must fail on a bad input: an expected setup slack 5 ps above
+# the flow's, a slice LEF with req_data[0] moved half a pin pitch.
+check-handoff-fails: $(HANDOFF_EXPECTED) scripts/check_handoff.tcl flow/lib/kit.tcl tests/cases/lef_pin_moved.py
+	$(handoff_session)
+	@mkdir -p $(HANDOFF_CASES)
+	awk '$$1 == "setup_ss" {$$2 += 5} {print}' $(HANDOFF_EXPECTED) > $(HANDOFF_CASES)/expected_moved.txt
+	$(call expect_failure,$(CHECK_HANDOFF) --expected $(HANDOFF_CASES)/expected_moved.txt \
+	  --lef $(HANDOFF_DIR)/lef/mtt_slice.lef,$(HANDOFF_CASES)/expected_moved.log,^FAIL handoff_setup_ss)
+	@echo "hand-off check failed on the moved expected slack, as it must"
+	python3 tests/cases/lef_pin_moved.py $(HANDOFF_DIR)/lef/mtt_slice.lef $(HANDOFF_CASES)/pin_moved.lef
+	$(call expect_failure,$(CHECK_HANDOFF) --expected $(HANDOFF_EXPECTED) \
+	  --lef $(HANDOFF_CASES)/pin_moved.lef,$(HANDOFF_CASES)/pin_moved.log,^FAIL handoff_pins_def)
+	@grep -q '^FAIL handoff_pins_gds' $(HANDOFF_CASES)/pin_moved.log || { echo "no GDS pin failure"; exit 1; }
+	@echo "hand-off check failed on the moved LEF pin, as it must"
 
 .DEFAULT_GOAL := $(ANALYSIS_GOAL)

@@ -1,5 +1,5 @@
 # ===========================================================================
-# sim.mk : four-state reset check in the simulator
+# sim.mk : four-state reset and handshake checks in the simulator
 # ===========================================================================
 
 # Included anywhere, this file leaves the default goal as it was.
@@ -78,5 +78,53 @@ xcheck-fails:
 	$(call xcheck_fail,$(XCHECK_BAD),$(XCHECK_TOP),$(XCHECK_BAD)/xcheck_top.log,slice tables_ready)
 	$(call xcheck_fail,$(XCHECK_BAD),$(XCHECK_SLICE),$(XCHECK_BAD)/xcheck_slice.log,tables_ready)
 	@echo "both benches failed on the unreset tables_ready, as they must"
+
+# ---------------------------------------------------------------------------
+# Register handshake against short core resets
+# ---------------------------------------------------------------------------
+# The APB end and the core end of the handshake with the reset control, on
+# their own. A replay is visible only between the two, not at the top.
+HANDSHAKE_DIR     ?= build/handshake
+HANDSHAKE_SECONDS ?= 300
+HANDSHAKE_RTL      = mtt_pkg mtt_sync mtt_reset_sync mtt_event_counter mtt_upd_track \
+                     mtt_core_regs mtt_apb mtt_reset_ctrl
+HANDSHAKE_BENCH    = $(addprefix rtl/,$(addsuffix .sv,$(HANDSHAKE_RTL))) tb/handshake_tb.sv --top handshake_tb
+HANDSHAKE_SIM      = poppy sim --threads $(XCHECK_THREADS) --build-threads $(XCHECK_THREADS) \
+                     --seed 1 --timescale 1ns/1ps
+
+# Arguments: source root, log
+define handshake_bench
+	mkdir -p $(dir $(2)); \
+	start=$$(date +%s); \
+	( cd $(1) && timeout $(HANDSHAKE_SECONDS) $(HANDSHAKE_SIM) $(HANDSHAKE_BENCH) ) > $(2) 2>&1; \
+	status=$$?; \
+	grep '^handshake:\|^HANDSHAKE' $(2); \
+	echo "$(notdir $(2)): exit $$status after $$(( $$(date +%s) - start )) s"
+endef
+
+# The patch puts back the handshake end before the fix, in which either
+# reset clears the request synchroniser. The bench must stop on it with
+# replays after both short core resets and short APB resets.
+HANDSHAKE_CASE = tests/cases/handshake_replay.patch
+HANDSHAKE_BAD  = $(HANDSHAKE_DIR)/replay
+
+.PHONY: handshake handshake-fails
+
+handshake:
+	@$(call handshake_bench,.,$(HANDSHAKE_DIR)/handshake.log); \
+	if [ $$status -ne 0 ] || ! grep -q '^HANDSHAKE PASS' $(HANDSHAKE_DIR)/handshake.log \
+	  || grep -q '^HANDSHAKE FAIL' $(HANDSHAKE_DIR)/handshake.log; then \
+	  tail -20 $(HANDSHAKE_DIR)/handshake.log; echo "handshake check failed, see $(HANDSHAKE_DIR)/handshake.log"; exit 1; fi
+
+handshake-fails:
+	@rm -rf $(HANDSHAKE_BAD)
+	@mkdir -p $(HANDSHAKE_BAD)
+	@cp -R rtl tb $(HANDSHAKE_BAD)/
+	@patch -s -p1 -d $(HANDSHAKE_BAD) < $(HANDSHAKE_CASE)
+	@$(call handshake_bench,$(HANDSHAKE_BAD),$(HANDSHAKE_BAD)/handshake.log); \
+	if [ $$status -ne 1 ] || ! grep -q '^HANDSHAKE FAIL: [1-9][0-9]* replays, [1-9][0-9]* in [0-9]* core reset trials, [1-9][0-9]* in [0-9]* short APB reset trials' \
+	  $(HANDSHAKE_BAD)/handshake.log; then \
+	  tail -20 $(HANDSHAKE_BAD)/handshake.log; echo "bench did not report replays after both resets, see $(HANDSHAKE_BAD)/handshake.log"; exit 1; fi
+	@echo "the bench failed on the earlier handshake end, as it must"
 
 .DEFAULT_GOAL := $(XCHECK_GOAL)
