@@ -109,6 +109,11 @@ set clock_max_skew      30
 # hop 4 ps short where the flow's read 9 ps to spare.
 set hold_margin         10
 
+# The routed ECO repairs hold to 5 ps on the flow's extraction, which
+# times both corners in one session and reads the trunk nets of the H-tree
+# up to 8% lighter than sign-off's (14.9 fF against 16.1 on one of them).
+set eco_hold_margin     5
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------

@@ -86,6 +86,20 @@ proc set_wire_parasitics {} {
   source $::kit_dir/setRC.tcl
 }
 
+# The SDC picks the register that the port budgets count from by the
+# clock arrivals it finds, so it is read again once the extracted wires
+# are in, and the wires after it, as sign-off reads them. Read before the
+# wires alone, the top's input ports read 8 ps more hold than sign-off's.
+proc read_extracted {file} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $file
+  }
+  read_constraints
+  foreach corner {slow fast} {
+    read_spef -corner $corner $file
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Queries
 # ---------------------------------------------------------------------------

@@ -13,9 +13,7 @@ proc extract_routed {file} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
   write_spef $file
-  foreach corner {slow fast} {
-    read_spef -corner $corner $file
-  }
+  read_extracted $file
 }
 
 proc net_pins {} {
@@ -64,63 +62,71 @@ if {[set violations [route_violations $build_dir/5_route.drc.rpt]]} {
   error "eco: the route left $violations violations, listed in $build_dir/5_route.drc.rpt"
 }
 extract_routed $build_dir/5_eco_in.spef
-set setup_slack [worst_slack max]
-set hold_slack [worst_slack min]
-puts "eco: extracted setup $setup_slack ps, hold $hold_slack ps"
-set before [net_pins]
-remove_fillers
+puts "eco: extracted setup [worst_slack max] ps, hold [worst_slack min] ps"
 
-# A level whose clock script defines routed_clock_balance rebalances its
-# clock tree here, on the extracted wires, ahead of the repairs.
-if {[llength [info procs routed_clock_balance]]} {
-  routed_clock_balance
-  set setup_slack [worst_slack max]
-  puts "eco: setup $setup_slack ps after the clock balance"
-}
+# One round: the repairs on the extracted wires, the changed cells
+# legalised, the changed nets routed again. A second round follows where
+# the first one's own buffers and wires leave setup or hold under its
+# margin once extracted again.
+set violations [route_violations $build_dir/5_route.drc.rpt]
+for {set round 1} {$round <= 2} {incr round} {
+  set before [net_pins]
+  remove_fillers
 
-# Slew and capacitance, with the held ports' cases lifted: the held trees
-# read their slews well over the placement's estimate once routed (505 ps
-# at 320 at one build), and sign-off times them all the same.
-foreach port $held_ports {
-  unset_case_analysis [get_ports $port]
-}
-release_slew_violators
-repair_design -slew_margin 5 -cap_margin 5
-foreach port $held_ports {
-  set_case_analysis 0 [get_ports $port]
-}
-
-if {$setup_slack < $eco_setup_margin} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-}
-
-# Hold repair pads every endpoint that meets hold narrowly, so it runs
-# only where hold misses.
-if {[worst_slack min] < 0} {
-  set before_hold [lmap inst [[block] getInsts] { $inst getName }]
-  repair_timing -hold -hold_margin 0
-  write_hold_cells $before_hold $build_dir/5_eco.hold_cells
-}
-detailed_placement
-check_placement -verbose
-global_connect
-
-set after [net_pins]
-set changed 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set wire [[[block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
+  # A level whose clock script defines routed_clock_balance rebalances its
+  # clock tree in the first round, on the extracted wires, ahead of the
+  # repairs.
+  if {$round == 1 && [llength [info procs routed_clock_balance]]} {
+    routed_clock_balance
+    puts "eco: setup [worst_slack max] ps after the clock balance"
   }
-}
-puts "eco: $changed nets changed"
 
-filler_placement $fill_cells
-global_connect
-if {$changed} {
+  # Slew and capacitance, with the held ports' cases lifted: the held trees
+  # read their slews well over the placement's estimate once routed (505 ps
+  # at 320 at one build), and sign-off times them all the same.
+  foreach port $held_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  release_slew_violators
+  repair_design -slew_margin 5 -cap_margin 5
+  foreach port $held_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+
+  # Setup is read after the slew repair, whose buffers lengthen paths.
+  set setup_slack [worst_slack max]
+  puts "eco: round $round, setup $setup_slack ps after the slew repair"
+  if {$setup_slack < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+  }
+
+  # Hold repair pads every endpoint that meets hold narrowly, so it runs
+  # only where hold has less than eco_hold_margin in hand.
+  if {[worst_slack min] < $eco_hold_margin} {
+    set before_hold [lmap inst [[block] getInsts] { $inst getName }]
+    repair_timing -hold -hold_margin $eco_hold_margin
+    write_hold_cells $before_hold $build_dir/5_eco.hold_cells
+  }
+  detailed_placement
+  check_placement -verbose
+  global_connect
+
+  set after [net_pins]
+  set changed 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[[block] findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  puts "eco: round $round, $changed nets changed"
+
+  filler_placement $fill_cells
+  global_connect
+  if {!$changed} break
   set_routing_layers -signal $signal_layers
   if {[llength $clock_route_layers]} {
     set_routing_layers -clock $clock_route_layers
@@ -129,8 +135,13 @@ if {$changed} {
   global_route -end_incremental
   detailed_route -output_drc $build_dir/5_eco.drc.rpt -verbose 1 {*}$route_options
   set violations [route_violations $build_dir/5_eco.drc.rpt]
-} else {
-  set violations [route_violations $build_dir/5_route.drc.rpt]
+  if {$violations} break
+
+  extract_routed $build_dir/5_eco_round.spef
+  set setup_slack [worst_slack max]
+  set hold_slack [worst_slack min]
+  puts "eco: round $round, extracted setup $setup_slack ps, hold $hold_slack ps"
+  if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} break
 }
 
 puts "eco: $violations violations left by detailed routing"

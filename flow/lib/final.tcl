@@ -18,9 +18,7 @@ if {$violations != 0} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
+read_extracted $build_dir/6_final.spef
 
 # ---------------------------------------------------------------------------
 # Database and reports

@@ -43,6 +43,7 @@ set route_options {}
 set clock_route_layers {}
 set route_repair_timing 1
 set eco_setup_margin 5
+set eco_hold_margin  0
 
 # Ports held by case analysis in the functional mode, whose trees the
 # final stage reports with the case lifted
