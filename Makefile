@@ -198,7 +198,7 @@ $(TOP_VIEWS) &: $(TOP_DIR)/abstract.inputs.sha
 # mode, with a list of their checksums.
 .PHONY: handoff signoff
 handoff: $(SLICE_DIR)/6_final.gds $(TOP_DIR)/6_final.gds $(TOP_VIEWS) $(SLICE_VIEWS) scripts/handoff.sh
-	bash scripts/handoff.sh $(BUILD)/handoff
+	bash scripts/handoff.sh $(BUILD) $(BUILD)/handoff
 
 # Every level from the RTL to GDS, then the sign-off command on each level
 # in full and the project's own checks

@@ -68,6 +68,10 @@ step top-coverage signoff run signoff/goshen_mtt.toml --only coverage -j 4 --out
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-fails
 
+# The register handshake on its own, and its failing case
+step handshake make handshake
+step handshake-bad-input make handshake-fails
+
 # Flow results: the stages ran without error, and the router left no
 # violation (the route stage fails on any)
 step flow flow_done
@@ -116,6 +120,11 @@ step taps-bad-input make taps-top-fails
 step flat-timing make flat-timing
 step clock-figures make clock-figures
 step cell-shares make cell-shares
+step slice-positions make slice-positions
+step slice-positions-bad-input make slice-positions-fails
+step handoff make handoff
+step handoff-views make check-handoff
+step handoff-views-bad-input make check-handoff-fails
 step scan-shift make scan-shift
 step analysis-bad-input make analysis-fails
 

@@ -5,36 +5,41 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out="$1"
+build="$1"
+out="$2"
 rm -rf "$out"
 mkdir -p "$out"/{gds,lef,lib,netlist,spef,sdc}
 
 # Assembled layout and the top's views
-cp build/goshen_mtt/6_final.gds "$out/gds/goshen_mtt.gds"
-cp build/goshen_mtt/goshen_mtt.lef "$out/lef/"
+cp "$build"/goshen_mtt/6_final.gds "$out/gds/goshen_mtt.gds"
+cp "$build"/goshen_mtt/goshen_mtt.lef "$out/lef/"
 for corner in ss tt ff; do
-    cp build/goshen_mtt/goshen_mtt_$corner.lib "$out/lib/"
+    cp "$build"/goshen_mtt/goshen_mtt_$corner.lib "$out/lib/"
 done
 
 # Both levels: routed netlist, extracted parasitics, constraints by mode
 for level in goshen_mtt mtt_slice; do
-    cp build/$level/6_final.v "$out/netlist/$level.v"
-    cp build/$level/6_final.spef "$out/spef/$level.spef"
+    cp "$build"/$level/6_final.v "$out/netlist/$level.v"
+    cp "$build"/$level/6_final.spef "$out/spef/$level.spef"
     for mode in func shift; do
         cp constraints/$level.$mode.sdc "$out/sdc/"
     done
 done
 
 # The slice's own views, for flat timing of the assembled unit
-cp build/mtt_slice/mtt_slice.lef "$out/lef/"
+cp "$build"/mtt_slice/mtt_slice.lef "$out/lef/"
 for corner in ss tt ff; do
-    cp build/mtt_slice/mtt_slice_$corner.lib "$out/lib/"
+    cp "$build"/mtt_slice/mtt_slice_$corner.lib "$out/lib/"
 done
 
-commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
-if [ -n "$(git status --porcelain 2>/dev/null)" ]; then
-    commit="$commit (with uncommitted changes)"
+# Commit of the files, and whether the tree differs from it. Without git
+# the manifest cannot name its commit, so the hand-off fails.
+commit=$(git rev-parse HEAD)
+changes=$(git status --porcelain)
+state="clean"
+if [ -n "$changes" ]; then
+    state="with uncommitted changes to $(echo "$changes" | wc -l) paths"
 fi
-( cd "$out" && { echo "# hand-off views built from commit $commit"; find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > MANIFEST )
-echo "hand-off in $out from commit $commit:"
+( cd "$out" && { echo "# hand-off views built from commit $commit, $state"; find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > MANIFEST )
+echo "hand-off in $out from commit $commit, $state:"
 cat "$out/MANIFEST"

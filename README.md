@@ -126,7 +126,11 @@ fewer than 20 GB are free there.
 `build/` (make it a link to a folder outside the checkout), with 12 threads,
 since the router's results depend on the thread count. Stages are redone
 when the content of their inputs changes. `make handoff` collects the
-hand-off views in `build/handoff`, and `make signoff` rebuilds every level,
+hand-off views in `build/handoff`. `make check-handoff` times the top
+afresh from those views alone, against the final stage's report within
+2 ps, and matches the slice's LEF pins to its routed DEF and GDS; `make
+check-handoff-fails` shows it failing on a moved slack and a moved pin.
+`make signoff` rebuilds every level,
 runs the sign-off command on each in full and every own check, with the
 memory marker check that stands in for the top's M4.W.3 rule.
 
