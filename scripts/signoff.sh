@@ -33,8 +33,9 @@ step handoff make handoff
 
 # The sign-off command on each level in full, one level at a time, since
 # the top's check of levels reads the slice's run under build/signoff.
-# The slice takes 12 of the 15 cores.
-step slice-signoff signoff run signoff/mtt_slice.toml -j 12
+# The slice takes 12 of the 15 cores. Each run writes its figures to
+# runs/signoff.csv.
+step slice-signoff signoff run signoff/mtt_slice.toml -j 12 --record
 
 # The top's run is mostly its SDC audit, one timing session a mode that
 # searches from each port in turn on one core, and the deck. It takes 12
@@ -42,7 +43,7 @@ step slice-signoff signoff run signoff/mtt_slice.toml -j 12
 # results nor much memory, run beside it on the other three.
 top_signoff() {
     local start=$SECONDS
-    signoff run signoff/goshen_mtt.toml -j 12 > build/signoff-log/top-signoff.log 2>&1
+    signoff run signoff/goshen_mtt.toml -j 12 --record > build/signoff-log/top-signoff.log 2>&1
     echo $? > build/signoff-log/top-signoff.status
     echo $((SECONDS - start)) > build/signoff-log/top-signoff.seconds
 }
