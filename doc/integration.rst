@@ -36,14 +36,20 @@ M4's minimum width, which the kit deck's rule M4.W.3 flags. The slice's
 sign-off leaves such markers inside a memory's pins to the memory, and the
 top's counts them (the 'tool:' row of the pending list).
 
-The GDS also holds the placement blockages on layer 31/0, four at the
-slice's column corners and ten in the top cell over the slices and the
-spine. They guide only the placer, and the kit has no such layer, so the
-merge may drop them.
+Each level's GDS holds only layers that the kit's layer properties list
+(``make check-gds-layers``), and every cell of either routed netlist drives
+a load (``make check-loads``).
 
-The routed top netlist holds nine ``BUFx2`` cells whose outputs are open.
-They drove the constants of ``scan_out[0]`` to ``scan_out[8]`` before the
-chains were stitched, and serve no function.
+``make check-handoff`` loads the hand-off views alone in a fresh timing
+session (top netlist, slice Liberty, SPEF and the functional SDC) and
+reproduces the top's worst setup at SS and hold at FF of the flow's final
+report within 2 ps. It reads the SDC, the SPEF, the SDC again and the
+SPEF again, as the flow and sign-off do, because the SDC picks the
+register that the port budgets count from by the clock arrivals it finds.
+The same check matches every LEF pin of the slice to the routed DEF and
+to the slice cell in the hand-off GDS. The SDC sources the sign-off
+command's helper for the mean clock arrival, which is not in the
+hand-off.
 
 2 Pins
 ======

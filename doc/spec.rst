@@ -611,6 +611,40 @@ The port budgets count from the mean clock arrival at the port registers,
 and the neighbouring blocks must clock their port registers at that
 arrival. The integration notes give its value at SS and FF.
 
+13.1 H-tree
+-----------
+
+The H-tree is built by the top's clock script (flow/goshen_mtt/clock.tcl)
+after placement, and the clock tree builder then adds only the local trees
+below it. Every buffer is placed by the script at its point and held
+there, and the tree's nets take a rule of double width and spacing on M6
+and M7. The following table gives the levels from the clock pin to a
+slice clock pin.
+
+======== ========================== ============== ========= =================================
+Level    Buffers                    Cell           Layer     Wire
+======== ========================== ============== ========= =================================
+trunk    htree_root, htree_repeater BUFx16f, LVT   M7        up the middle channel to the
+                                                             spine centre, halved by the
+                                                             repeater
+1        htree_centre_west, _east   BUFx16f, LVT   M6        east and west to the points
+                                                             between columns 0 and 1, and 2
+                                                             and 3
+2        htree_branch0/1_west/east  BUFx16f, LVT   M6        to the four column centres
+tap      htree_tap_NAME, one a      BUFx12f, LVT   M7        north or south to the slice
+         slice                                               clock pin, which is at the centre
+                                                             of the slice's pin edge
+======== ========================== ============== ========= =================================
+
+Each path from the clock pin to a slice clock pin passes the same five
+buffers and the same length of wire, and the taps of a mirrored slice are
+placed as those of its north twin. The pair at a branch point stands in
+the rows just below and above it, which mirror each other. Four feed
+buffers (htree_feed0 to 3, BUFx12f) leave the second level for the local
+trees of the top's own registers, whose roots (clock_root0 to 3) are
+balanced after routing by delay chains to the slices' mean register
+arrival.
+
 14 Power
 ========
 
