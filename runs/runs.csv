@@ -22,3 +22,7 @@ r09,mtt_slice,5_route,10eaeff,-290.4,-23317.5,,14,,4298.9,66.1% with pins by con
 r09,mtt_slice,5_route,b2f6039,-9.2,-9.3,6.5,0,,4326.7,64.45%; global route and its repair only; WNS -126.6 before repair
 r09,mtt_slice,5_route,b2f6039,-32.1,-75.6,6.6,,66,,64.45% detailed route at 12 threads; 66 violations beside the validity banks and at the middle channel's mouth; not adopted
 r10,goshen_mtt,6_final,08fa3af,29.6,0.0,4.7,,0,11808.8,M5-to-M8 via stacks capped at eight rows of cuts; sign-off drc M6.W.2 cleared
+r13,goshen_mtt,6_final,62b4a65,36.7,0.0,4.1,,0,11614,decap fill and scan buffers removed; sign-off hold -4.3 ps on 15 input ports at FF
+r13,goshen_mtt,6_final,1a182da,2.0,0.0,1.0,,0,,SDC read again after the extracted wires; one ECO round; sign-off setup +12.0 ps and hold -0.7 ps
+r13,goshen_mtt,6_final,9c5f348,27.2,0.0,11.9,,0,11746.9,second ECO round; sign-off setup +36.2 ps and hold +12.0 ps
+r13,mtt_slice,6_final,9c5f348,8.8,0.0,7.6,,0,4454.2,flow of 9c5f348; 17 nets changed in the ECO as before

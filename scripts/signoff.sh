@@ -43,7 +43,7 @@ step slice-signoff signoff run signoff/mtt_slice.toml -j 12 --record
 # results nor much memory, run beside it on the other three.
 top_signoff() {
     local start=$SECONDS
-    signoff run signoff/goshen_mtt.toml -j 12 --record > build/signoff-log/top-signoff.log 2>&1
+    signoff run signoff/goshen_mtt.toml -j 12 --record > build/signoff-log/top-run.log 2>&1
     echo $? > build/signoff-log/top-signoff.status
     echo $((SECONDS - start)) > build/signoff-log/top-signoff.seconds
 }
@@ -80,7 +80,7 @@ step equivalence-bad-input make equivalence-fails EQ_THREADS=3
 # inside the slices (signoff/pending), read from that run
 top_done() {
     wait "$top_job"
-    cat build/signoff-log/top-signoff.log
+    cat build/signoff-log/top-run.log
     echo "top sign-off: $(cat build/signoff-log/top-signoff.seconds 2>/dev/null) s"
     [ "$(cat build/signoff-log/top-signoff.status 2>/dev/null)" = 0 ]
 }
