@@ -104,6 +104,38 @@ All registers, mean        492.2 ps     314.2 ps
 An engine clocked earlier than this launches into the abutting port
 registers before they capture, and hold then fails at any frequency.
 
+3.1 Slice Port Budgets
+----------------------
+
+The slice abstract carries one budget for each port group, in
+``signoff/mtt_slice.toml``. The budget is the top's share of the cycle,
+counted from the slice's mean register arrival: the delay outside the
+slice pin that the slice's own sign-off applies as input or output delay.
+The slice keeps the rest of the 900 ps cycle less the 27 ps setup
+uncertainty. The following table gives the split in the functional mode
+and the least margin that flat timing of the routed unit finds over the
+eight copies (``make slice-positions``, table in runs/slice_positions.txt,
+build of commit 772fb24).
+
+================================= ======== ======== ========= ============== ==========
+Group                             Way      Top      Slice     Slice side,    Least
+                                           share    share     worst copy     margin
+================================= ======== ======== ========= ============== ==========
+requests, updates, bursts,        in       600 ps   273 ps    236.5 ps       36.5 ps
+ready and events, rst_n
+requests (req_ready)              out      650 ps   223 ps    200.5 ps       22.5 ps
+updates (upd_ready)               out      650 ps   223 ps    190.9 ps       32.1 ps
+bursts (bst_valid, bst_data,      out      650 ps   223 ps    215.0 ps       8.0 ps
+bst_dst)
+ready and events                  out      650 ps   223 ps    193.7 ps       29.3 ps
+scan_in                           in       600 ps   273 ps    held at 0      none timed
+scan_out                          out      200 ps   673 ps    596.4 ps       76.6 ps
+================================= ======== ======== ========= ============== ==========
+
+Every copy, the four mirrored ones included, keeps every group within its
+budget, so one abstract serves all eight positions. In the shift mode the
+same budgets leave over 9 ns, and the scan groups 3 ns at each end.
+
 4 Power
 =======
 
