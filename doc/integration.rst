@@ -86,19 +86,22 @@ budgets of the specification count from that arrival:
 
 The following table gives the clock arrivals after the clock pin in the
 routed layouts of both levels, timed flat on their extracted parasitics
-(layout and figures of commit 08fa3af; late arrivals). After routing, the
-top's own registers are balanced to the slices' mean on the extracted
-wires.
+(late arrivals; layout of commit 772fb24, figures of the ``make signoff``
+build of commit 7a69536, whose layout is the same byte for byte). After
+routing, the top's own registers are balanced to the slices' mean on the
+extracted wires. The port budgets count from the mean of early and late
+arrival, which is 36 ps earlier at SS and 22 ps earlier at FF (455.6 and
+292.9 ps for the slice registers).
 
 ========================== ============ ============
 Figure                     SS           FF
 ========================== ============ ============
-Slice clock pins (taps)    230 to 232   164 to 166
-                           ps           ps
-Tap spread                 2.0 ps       1.8 ps
-Top registers, mean        488.9 ps     307.1 ps
-Slice registers, mean      493.3 ps     316.4 ps
-All registers, mean        492.2 ps     314.2 ps
+Slice clock pins (taps)    229.3 to     163.7 to
+                           230.5 ps     164.6 ps
+Tap spread                 1.27 ps      0.92 ps
+Top registers, mean        490.0 ps     308.6 ps
+Slice registers, mean      491.6 ps     315.1 ps
+All registers, mean        491.2 ps     313.5 ps
 ========================== ============ ============
 
 An engine clocked earlier than this launches into the abutting port
@@ -115,7 +118,8 @@ The slice keeps the rest of the 900 ps cycle less the 27 ps setup
 uncertainty. The following table gives the split in the functional mode
 and the least margin that flat timing of the routed unit finds over the
 eight copies (``make slice-positions``, table in runs/slice_positions.txt,
-build of commit 772fb24).
+``make signoff`` build of commit 7a69536). The Goshen-MTT Specification,
+section 13.2, derives the split.
 
 ================================= ======== ======== ========= ============== ==========
 Group                             Way      Top      Slice     Slice side,    Least

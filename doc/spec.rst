@@ -645,6 +645,68 @@ trees of the top's own registers, whose roots (clock_root0 to 3) are
 balanced after routing by delay chains to the slices' mean register
 arrival.
 
+13.2 Port Budgets
+-----------------
+
+Every slice port group splits the 900 ps cycle, less the 27 ps setup
+uncertainty, between the top and the slice. Both sides count from the
+mean clock arrival of the slice registers, midway between early and late
+(455.6 ps at SS and 292.9 ps at FF in the routed layout), to which the
+top's own registers are balanced. The top's share is the delay outside the
+slice pin that the slice's sign-off applies as input or output delay, and
+the slice keeps the rest.
+
+The top's side is set by the lanes. The slice columns are centred at x =
+81, 223, 365 and 508 um. Requests and burst credits leave the west end of
+the spine (x of about 15 um) and bursts and request credits end at its
+east end (x of about 574 um), so the longest lane runs about 493 um along
+the spine, from a west slice to the east end or from an east slice to the
+west end. Updates run to or from the spine centre, at most about 215 um;
+the reset and the event counters are placed where the placer found room. A request reaches its slice from the landing FIFO beside it,
+through the FIFO's read index and five-entry read mux, over at most the
+132 um of the slice's pin edge.
+
+On the routed top, timed flat at SS, the burst lanes' top side grows from
+177 ps on the east column (a lane of about 66 um) to 615 ps on the west
+column: about 1.0 ps a micron along the spine, on a fixed 110 ps. The
+longest lane then needs about 600 ps, and the outputs' share of 650 ps
+leaves 50 ps for placement. An input's top side is at most as long (the
+FIFO head logic at a request pin, or a credit lane), so the inputs' share
+is 600 ps. The slice keeps 223 ps for an output (the clock offset of its
+register above the mean, clock to output and the wire to its pin) and
+273 ps for an input (the wire from its pin, hold buffers, logic to its
+register and setup).
+
+At FF each budget's least delay is 0 ps: the top's registers are
+balanced to the mean at FF as well (308.6 ps against the slices' 315.1 ps,
+late arrivals), so a path is only as short as a clock to output and a
+wire. The scan ports keep 200 ps for the top's side of scan_out and 3 ns
+at each chain end in the shift mode.
+
+The following table gives each group's measured worst top side on the
+routed layout, over the eight copies, against its share (flat timing of
+the ``make signoff`` build of commit 7a69536, make slice-positions; top
+side = 873 ps less the slack and the slice side). The shares are those of
+signoff/mtt_slice.toml.
+
+============== ===== ============ ============= ======= ========== =========== ===========
+Group          Way   Top end      Longest lane  Top     Top share  Slice       Slice side,
+                                                side,              share       worst copy
+                                                worst
+============== ===== ============ ============= ======= ========== =========== ===========
+requests       in    landing FIFO pin edge      594 ps  600 ps     273 ps      238 ps
+updates        in    update lane  215 um        306 ps  600 ps     273 ps      228 ps
+bursts         in    credit flop  493 um        463 ps  600 ps     273 ps      213 ps
+rst_n          in    reset sync   not planned   362 ps  600 ps     273 ps      177 ps
+requests       out   credit count 493 um        627 ps  650 ps     223 ps      201 ps
+updates        out   update lane  215 um        190 ps  650 ps     223 ps      191 ps
+bursts         out   landing FIFO 493 um        615 ps  650 ps     223 ps      215 ps
+events, ready  out   counters     not planned   542 ps  650 ps     223 ps      194 ps
+============== ===== ============ ============= ======= ========== =========== ===========
+
+At FF the least hold slack at any slice pin of any copy is +31.7 ps, on
+the burst data of u_slice3, whose lane to the east end is the shortest.
+
 14 Power
 ========
 
