@@ -8,8 +8,8 @@ Layout Pictures
 
 The pictures in this folder are generated from the routed DEF of each level
 by ``make doc-pictures``, which runs ``flow/goshen_mtt/picture.tcl`` in
-OpenROAD without a window. They were drawn from the build of commit
-b228dd6's flow scripts.
+OpenROAD without a window. They were drawn from the ``make signoff`` build
+of commit 7a69536 (layouts of commit 772fb24).
 
 ================ ======== ============ ======================================
 Picture          Stage    Resolution   Shown
