@@ -8,7 +8,8 @@
 # GDS and each pad is flagged on its own (M4.W.3). This check stands in for
 # that rule at the top. Every marker of the rule must lie on a memory's M4
 # supply pin, and the slice's own run must have passed its deck with the
-# memories taken as pins.
+# memories taken as pins. Only that run's deck is asked for: its verdict
+# may be open on another check, which the top's check of levels reports.
 
 import argparse
 import json
@@ -115,9 +116,9 @@ def main():
         name, size, rects = read_lef(path)
         memories[name] = (size, rects)
     boxed = " ".join(drc.get("notes", []))
-    if drc.get("status") != "pass" or report.get("verdict") != "PASS":
-        fail(f"the block's own run did not pass (verdict {report.get('verdict')}, "
-             f"drc {drc.get('status')})")
+    if drc.get("status") != "pass":
+        fail(f"the block's own run did not pass its deck (drc {drc.get('status')}, "
+             f"verdict {report.get('verdict')})")
     for name in memories:
         if not re.search(r"black boxes with no layout, taken as their LEF pins:.*\b"
                          + re.escape(name) + r"\b", boxed):
