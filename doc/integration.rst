@@ -164,3 +164,36 @@ slices' ``scan_in`` pins: with ``scan_en`` low no slice register reads
 them, which the slice's equivalence proof with ``scan_en`` held low shows.
 Their hold stays timed in both modes, and the shift mode times them in
 full.
+
+6 Open Items and Weaknesses
+===========================
+
+The open items stand in ``signoff/pending`` with their figures and causes.
+The following list gives them as of the ``make signoff`` run of commit
+7a69536.
+
+* The slice's utilization at the floorplan is 60.5% against the plan's
+  66%; the plan's four full-height memory columns leave the channels
+  beside them short of vertical tracks at 66%.
+* The die areas miss their goals: 26,019 um2 against 23,750 for the
+  slice, and 267,405 um2 against 246,500 for the unit, both set by the
+  slice's utilization.
+* The sign-off deck's rule M4.W.3 flags the via pads on the memories' M4
+  supply pins inside the slices at the top (11,213 markers), since the
+  memories stand there as empty cells; the slice's own run passes the
+  deck. ``make check-memory-markers`` fails on any such marker off those
+  pins.
+
+The following weaknesses are known and not changed.
+
+* The hand-off SDC sources the sign-off command's helper for the mean
+  clock arrival, which is not among the hand-off views.
+* The routed ECO's own extraction reads the H-tree's trunk nets about 8%
+  lighter than sign-off's (14.9 against 16.1 fF), which the top's hold
+  margin of 5 ps in the ECO covers.
+* The specification does not bound how long after ``rst_n`` rises the
+  APB side still sees the core in reset, so the bench's first-access
+  cases accept either answer there.
+* The memories are empty cells in the GDS: the platform gives only their
+  LEF, Liberty and models, so their layouts must be merged at
+  integration.
