@@ -20,107 +20,110 @@ integration [doc/integration.rst](doc/integration.rst).
 
 ## State
 
-**Not signed off.** Both levels are built from the RTL through routing, a
-routed ECO, extraction and GDS, and the hand-off views are written
-(`make handoff`). The slice is signed off: its whole sign-off run on the
-routed slice, repeated at commit d7eb3df on a layout rebuilt from a clean
-checkout, gave SIGNOFF PASS
-([runs/signoff_mtt_slice.txt](runs/signoff_mtt_slice.txt)). The top routes
-with no violation and meets setup and hold in the flow (+29.6 / +4.7 ps)
-and in the sign-off command's slack check (48 of 48 items; functional SS
-setup +35.2 ps, FF hold +4.1 ps).
+**Not signed off.** Both levels were rebuilt from the RTL to GDS from a
+clean checkout of commit 7a69536, and `make signoff` ran the sign-off
+command on each level in full and every own check in 1 h 56 min
+([runs/r12_signoff_time.rst](runs/r12_signoff_time.rst)). Every check of
+the sign-off command passed at both levels except these:
 
-The top's whole sign-off run on the layout of commit 08fa3af (files of
-commit 918d686) ended with SIGNOFF OPEN: 29 checks passed and only drc is
-open ([runs/signoff_goshen_mtt.txt](runs/signoff_goshen_mtt.txt)). Lock,
-rebuilt, size, structure, design, equiv, rtl, coverage, bench, placement,
-gatesim, mutants, lvs, crossings, grid, power, macros, parasitics,
-electrical, slack, corners, ir, exceptions, constrained (19 of 19), clocks,
-sdc, routing, levels and goals passed. Drc is open on one rule, M4.W.3, as
-a 'tool:' row, tried again in that run and once more at commit e3ef8a3
-(`--only drc` on the layout rebuilt from a clean checkout), with the same
-10,994 markers both times: at the top the command reads the platform's
-memories inside the slices as empty cells, where the slice's own run takes
-them as their LEF pins and leaves the markers on those pins to the memory,
-so the via pads on the memories' M4 supply pins are flagged. `make check-memory-markers` stands in and passed
-on both runs' markers (every one on such a pin; it fails on a marker moved
-off the pins). The run took about 8 hours 10 minutes, of which the SDC
-audit of each mode took about 2.5 hours, one mode after the other.
+- `mtt_slice`: SIGNOFF OPEN on its die-area goal alone, 27 checks passed
+  ([runs/signoff_mtt_slice.txt](runs/signoff_mtt_slice.txt));
+- `goshen_mtt`: SIGNOFF OPEN on drc (the M4.W.3 'tool:' row), on levels
+  (the slice's open verdict) and on its die-area goal, 27 checks passed
+  ([runs/signoff_goshen_mtt.txt](runs/signoff_goshen_mtt.txt)).
 
-In the functional mode the scan hops into the slices are false for setup
-(scan_en holds every scan mux on its data pin; the reason and its proof
-stand beside the exception in the top's functional constraints). After
-routing, the top's local clock trees are balanced on the extracted wires
-to the slices' mean register arrival. Each open item stands in
-[signoff/pending](signoff/pending) with its figure and cause: the slice's
-utilization (60.5% against 66%) and the M4.W.3 tool row.
+Every own check passed on that build, with its failing case, but for the
+memory marker check, which failed on the slice's open verdict before it
+read a marker; it now asks for the slice's deck alone (commit 14b1c28)
+and passed on that build by hand.
 
-The following weaknesses were found and are not changed in this layout:
+The open items stand in [signoff/pending](signoff/pending) with their
+figures and causes:
 
-- After a core reset of a few cycles during a waiting APB access, the core
-  side carries that access out again, which the specification's section
-  10.1 excludes. No port shows it, since the access is a read whose answer
-  is dropped or a CLEAR of counters that the reset has already zeroed
-  (run record r11).
-- The routed top keeps nine buffers with open outputs, which drove the
-  scan outputs' constants before the chains were stitched.
-- The GDS carries the placement blockages on layer 31/0, which the kit
-  does not have (integration notes, section 1).
+- the slice's utilization at the floorplan, 60.5% against 66%, after the
+  floorplan trials of run records r06 and r09: at 66% the channels beside
+  the stacked memories lack vertical tracks;
+- the die areas against their goals: 26,019 um2 against 23,750 for the
+  slice and 267,405 um2 against 246,500 for the top, both set by the
+  slice's utilization;
+- drc rule M4.W.3 at the top, a 'tool:' row: the deck reads the platform's
+  memories inside the slices as empty cells, so the slice grid's via pads
+  on their M4 supply pins are flagged (11,213 markers), where the slice's
+  own run takes the memories as their pins and passes the deck. `make
+  check-memory-markers` stands in and finds every marker on such a pin.
 
-The RTL is frozen at commit f27f94a (specification, section 17): a later
-RTL change needs a reason from a report, a review or a failing test.
+The four defects found before this build are fixed and tested (run record
+r13): a short core or APB reset no longer replays a waiting APB access
+(RTL change after the freeze, specification section 17), and a CLEAR cut
+off by an APB reset stands by the rule of section 10.2; no cell of either
+routed level is left without a load; the GDS holds only the kit's layers;
+and the Makefile names no tool. The known weaknesses are listed in the
+integration notes, section 6.
 
-The slice's layout figures come from the build of commit b228dd6's flow
-scripts; the slice's layout is the same byte for byte at commit 80e142c.
-The top's layout figures and the own checks come from commit 08fa3af
-(files of commit 1a8896f, which changed no flow input).
+The RTL is frozen at commit f27f94a with the two changes of section 17.
+The figures below come from the `make signoff` run of commit 7a69536,
+whose layouts are the same byte for byte as those of commit 772fb24
+(slice DEF sha256 489fbad9..., top 74c604d3...).
 
-| Target | Limit | Measured | Run |
+The following table gives each target against its measured figure.
+
+| Target | Limit | Measured (7a69536) | Check |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty, slice | 900 ps | setup +7.7 ps, hold +5.7 ps in sign-off (d7eb3df); +8.6 / +7.6 ps in the flow (b228dd6) | sign-off slack, flow final stage |
-| Core clock, top (slices as their routed views) | 900 ps | setup +35.2 ps, hold +4.1 ps at FF in sign-off; +29.6 / +4.7 ps in the flow (08fa3af) | sign-off slack, flow final stage |
-| Flat timing across both levels, extracted, func SS setup | 0 ps | +8.6 ps; across slice edges +60.1 ps (08fa3af) | flat timing |
-| Flat hold, FF, both modes | 0 ps | +6.7 ps; across slice edges +23.5 ps (08fa3af) | flat timing |
-| Sustained rate, lowest burst port | 1,000 bursts per 1,000 cycles | 1,000 (23fe2d6) | bench `workload` |
-| Latency, request to first burst | at most 14 cycles | 12 (23fe2d6) | bench `latency` |
-| Uniform traffic, lowest port | no bound | 436 bursts per 1,000 cycles (23fe2d6) | bench `uniform` |
-| Clock insertion, clock pin to any flop, SS | at most 646 ps | 518.6 ps (08fa3af) | clock figures |
-| Skew flat / within a slice, SS | 120 / 60 ps | 49.7 / 47.7 ps (08fa3af) | clock figures |
-| Slice tap arrivals, SS and FF | within 15 ps | 2.0 ps at 231 ps, 1.8 ps at 165 ps (08fa3af) | tap report |
-| Hold buffers | under 7% of cell area | slice 4.77%, top 3.74% (08fa3af) | cell shares |
-| SLVT share | at most 28% of cells | slice 9.9%, top 11.9% (08fa3af) | cell shares |
-| Static IR drop, slice | 0.5% (of 2.5% per rail) | 0.30% in sign-off (d7eb3df) | sign-off ir |
-| Slice power, workload | no bound | 34.0 mW in sign-off (d7eb3df) | sign-off power |
-| Slice utilization at the floorplan | 66% | 60.5% (b228dd6), listed | floorplan check |
-| Channels between slices | at most 10 um | 9.9 um (0aaa9e4) | floorplan check |
-| Router violations | 0 | slice 0 (b228dd6), top 0 (08fa3af) | flow route and ECO stages |
-| Slice cells (planned 39,000) | at most 117,000 synthesized | 18,367 synthesized, 25,557 routed (b228dd6) | synthesis, final stage |
-| Top cells (planned 28,000) | at most 84,000 synthesized | 71,339 routed (08fa3af) | final stage |
-| DRC deck, top, judged rules | no marker | 10,994 of M4.W.3, all on the memories' supply pins inside the slices (08fa3af), listed as a tool row | sign-off drc, memory marker check |
-| Equivalence of the routed netlists with the RTL | proved | both levels (08fa3af) | equivalence |
-| Scan shift through every chain | no wrong bit | 8 slice chains, 9 top chains (08fa3af) | scan shift |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 17 of 20, slice 29 of 30 and 20 of 20 (d74ae63, --only mutants, and d7eb3df, whole slice run) | sign-off mutants |
-| RTL coverage, lines and branches | 90% | 100% (fe669ff) | sign-off coverage |
+| Core clock, slice, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 900 ps | setup +7.9 ps, hold +5.7 ps at FF in sign-off; +8.8 / +7.6 ps in the flow | sign-off slack, flow final stage |
+| Core clock, top (slices as their routed views) | 900 ps | setup +36.2 ps, hold +12.0 ps at FF in sign-off; +27.2 / +11.9 ps in the flow | sign-off slack, flow final stage |
+| Flat timing across both levels, extracted, func SS setup | 0 ps | +8.8 ps; across slice edges +48.1 ps | flat timing |
+| Flat hold, FF, both modes | 0 ps | +7.6 ps; across slice edges +31.7 ps; scan hops +5,066.6 ps | flat timing |
+| Slice ports in all eight positions | within the slice's port budgets | all eight copies, least margin 8.0 ps (bursts out, u_slice4) | slice positions |
+| Sustained rate, lowest burst port | 1,000 bursts per 1,000 cycles | 1,000 | sign-off bench `workload` |
+| Latency, request to first burst | at most 14 cycles | 12 | sign-off bench `latency` |
+| Uniform traffic, lowest port | no bound | 436 bursts per 1,000 cycles | sign-off bench `uniform` |
+| Clock insertion, clock pin to any flop, SS | at most 646 ps | 516.2 ps | clock figures |
+| Skew flat / within a slice, SS | 120 / 60 ps | 49.0 / 47.7 ps | clock figures |
+| Slice tap arrivals, SS and FF | within 15 ps | 1.27 ps at 230 ps, 0.92 ps at 164 ps | tap report |
+| Hold buffers | under 7% of cell area | slice 4.77%, top 4.55% | cell shares |
+| SLVT share | at most 28% of cells | slice 9.88%, top 10.64% | cell shares |
+| Static IR drop, slice | 0.5% | 0.30% | sign-off ir |
+| Static IR drop, top | 2.0% | 1.84% | sign-off ir |
+| Static IR drop, top and slice together | 2.5% per rail | 2.14% | sum of the two |
+| Power on the workload, slice | no bound | 34.0 mW | sign-off power |
+| Power on the workload, top with its eight slices | no bound | 298.3 mW (the slices 8 x 34.0 mW, the top's own 26.3 mW) | sign-off power |
+| Die area, slice | goal at most 23,750 um2 | 26,019 um2, listed | sign-off goals |
+| Die area, top | goal at most 246,500 um2 | 267,405 um2, listed | sign-off goals |
+| Slice utilization at the floorplan | 66% | 60.5%, listed | floorplan check |
+| Channels between slices | at most 10 um | 9.9 um | floorplan check |
+| Router violations | 0 | slice 0, top 0 | flow route and ECO stages |
+| Slice cells (planned 39,000) | at most 117,000 synthesized | 18,194 synthesized, 25,561 placed | sign-off size |
+| Top cells (planned 28,000) | at most 84,000 synthesized | 46,309 synthesized, 71,281 placed | sign-off size |
+| All cells, eight slices and the top | planned 340,000 | 275,769 placed (191,506 logic cells), with 72 SRAMs | sign-off figures |
+| DRC deck | no marker | slice none; top 11,213 of M4.W.3, all on the memories' supply pins inside the slices, listed as a tool row | sign-off drc, memory marker check |
+| Equivalence of the routed netlists with the RTL | proved | both levels | sign-off equiv, own equivalence |
+| Scan shift through every chain | no wrong bit | 8 slice chains, 9 top chains | scan shift |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20, top 26 of 30 and 18 of 20 | sign-off mutants |
+| RTL coverage, lines and branches | 90% | 100% at both levels | sign-off coverage |
+| `make signoff` from a clean checkout | under 6 h | 1 h 56 min (6,937 s) | run record r12 |
 
-Run records are in [runs/](runs/); [runs/r07_slice_routed.rst](runs/r07_slice_routed.rst)
-tells how the slice was brought to a clean route.
+Run records are in [runs/](runs/), with [runs/runs.csv](runs/runs.csv)
+for every run that decided something;
+[runs/r07_slice_routed.rst](runs/r07_slice_routed.rst) tells how the
+slice was brought to a clean route.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 uses. It runs the sign-off command's lock, design, bench, mutant and coverage
-checks at both levels and a four-state reset check, while the flow takes both
-levels to GDS in the background; then the early sign-off runs on the placed
-layouts, the sign-off command's placement, macro, grid, routing, constraint
-and slack checks on the routed slice and its slack check on the routed top
-(the top's constraint check, whose SDC audit takes over two hours, and its
-placement, macro, grid and routing checks run only in `make signoff`), and
-the project's own checks
-(floorplan, tap arrivals, flat timing across both levels, clock figures,
-cell shares, scan shift and equivalence of the routed netlists with the
-RTL), each with a failing case. It closes with a count of passed and failed
-steps. A run fills about 10 GB under `build/`, and it stops at once when
-fewer than 20 GB are free there.
+checks at both levels, the four-state reset check and the register
+handshake bench, while the flow takes both levels to GDS in the
+background; then the early sign-off runs on the placed layouts, the
+sign-off command's placement, macro, grid, routing, constraint and slack
+checks on the routed slice and its slack check on the routed top, and the
+project's own checks: floorplan, loads, GDS layers, tap arrivals, flat
+timing across both levels, clock figures, cell shares, the slice ports in
+all eight positions, the hand-off views, scan shift and equivalence of the
+routed netlists with the RTL, each with a failing case. The top's
+constraint, placement, macro, grid, routing and deck checks run only in
+`make signoff`. A run closes with a count of passed and failed steps. It
+fills about 10 GB under `build/`, and it stops at once when fewer than
+20 GB are free there.
 
 `make final-slice final-top` builds both levels from the RTL to GDS under
 `build/` (make it a link to a folder outside the checkout), with 12 threads,
@@ -130,9 +133,14 @@ hand-off views in `build/handoff`. `make check-handoff` times the top
 afresh from those views alone, against the final stage's report within
 2 ps, and matches the slice's LEF pins to its routed DEF and GDS; `make
 check-handoff-fails` shows it failing on a moved slack and a moved pin.
-`make signoff` rebuilds every level,
-runs the sign-off command on each in full and every own check, with the
-memory marker check that stands in for the top's M4.W.3 rule.
+
+`make signoff` rebuilds every level, runs the sign-off command on each in
+full with `--record`, the slice first and then the top on 12 cores in the
+background beside every own check, and then the memory marker check that
+stands in for the top's M4.W.3 rule. It prints each step's verdict and
+time, and its logs are in `build/signoff-log`. The sign-off command
+compares the locked limits only where the specification's lock folder
+stands beside the checkout; elsewhere its lock check is not applicable.
 
 The project needs the installed sign-off command `signoff`, which is its
 sign-off, and the tools listed with their versions and steps in
