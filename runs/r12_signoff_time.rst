@@ -99,3 +99,34 @@ failed.
 
 The earlier whole run of the top (layout of commit 08fa3af) took 8 hours
 10 minutes, so the top's run is now 5.2 times shorter.
+
+4 Second Run
+============
+
+``make signoff`` ran again from a clean checkout of commit ffd166c, with
+the memory marker check changed, from 13:27:39 to 15:14:54 UTC: 1 hour
+47 minutes 15 seconds (6,435 s), and all 29 steps passed. The layouts and
+every figure of both levels' reports were the same as in the run of
+7a69536 but the bench's simulation seconds, and so was runs/signoff.csv.
+The following table gives the split by step.
+
+================================== ========== ===========================
+Step                               Seconds    Note
+================================== ========== ===========================
+flow, both levels to GDS           426        12 threads
+hand-off views                     12
+slice whole sign-off, -j 12        595        SIGNOFF OPEN on goals alone
+own checks beside the top's run    437        23 steps on 3 cores
+top whole sign-off, -j 12          4,961      waited for after the own
+                                              checks (5,393 in all); SIGNOFF
+                                              OPEN on drc (tool row),
+                                              levels and goals
+memory marker check and its case   9          passed; 11,213 markers, all
+                                              on the memories' pins
+total                              6,435
+================================== ========== ===========================
+
+In the top's run the deck ended at 2,600 s and the two SDC audits at
+5,380 to 5,384 s. The first run's steps were slower by up to a quarter,
+where the machine was busier.
+

@@ -28,3 +28,5 @@ r13,goshen_mtt,6_final,9c5f348,27.2,0.0,11.9,,0,11746.9,second ECO round; sign-o
 r13,mtt_slice,6_final,9c5f348,8.8,0.0,7.6,,0,4454.2,flow of 9c5f348; 17 nets changed in the ECO as before
 r12,mtt_slice,signoff,7a69536,7.9,0.0,5.7,,,4454.4,whole sign-off in make signoff from a clean checkout (784 s); OPEN on the die-area goal alone
 r12,goshen_mtt,signoff,7a69536,36.2,0.0,12.0,,,11760.6,whole sign-off in make signoff (5610 s of 6937 s in all); OPEN on drc M4.W.3 (tool row; 11213 markers) and levels and goals
+r12,mtt_slice,signoff,ffd166c,7.9,0.0,5.7,,,4454.4,second make signoff from a clean checkout (595 s); same figures; OPEN on the die-area goal alone
+r12,goshen_mtt,signoff,ffd166c,36.2,0.0,12.0,,,11760.6,second make signoff (5393 s of 6435 s in all; 29 of 29 steps passed); same figures; OPEN on drc M4.W.3 (tool row) and levels and goals
