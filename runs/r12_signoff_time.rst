@@ -127,6 +127,7 @@ total                              6,435
 ================================== ========== ===========================
 
 In the top's run the deck ended at 2,600 s and the two SDC audits at
-5,380 to 5,384 s. The first run's steps were slower by up to a quarter,
-where the machine was busier.
+5,380 to 5,384 s. The first run's steps took up to a quarter longer,
+the flow too, before the CI run beside it had started; the cause was not
+looked into.
 
