@@ -109,6 +109,49 @@ for every run that decided something;
 [runs/r07_slice_routed.rst](runs/r07_slice_routed.rst) tells how the
 slice was brought to a clean route.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. The tag goes on a commit only
+once `make signoff` from a clean checkout of it has given the verdicts and
+figures of this README; the record of that run, run record r14, is added
+to [runs/](runs/) in the commit after the tag.
+
+**Release 1.0 is not signed off.** Its layouts, verdicts and figures are
+those of the State section and the table above.
+
+`make handoff` collects its views in `build/handoff`, as the integration
+notes, section 1, describe:
+
+- `goshen_mtt.gds`, the assembled unit with its eight slices, in which the
+  platform memories stand as empty cells to be merged at integration;
+- the LEF of both levels, `goshen_mtt.lef` and `mtt_slice.lef`;
+- Liberty of both levels at SS, TT and FF, each corner written in a
+  timing session of its own;
+- the routed netlists `goshen_mtt.v` and `mtt_slice.v`, and their SPEF;
+- the SDC of each level in the functional and the shift mode;
+- `MANIFEST`, with the sha256 of every view and the commit that built
+  them.
+
+`make check-handoff` loads those views alone in a fresh timing session
+and reproduces the top's slack of the flow's final report within 2 ps.
+
+The following items are open in the release, each with its figure and
+cause (the rows of [signoff/pending](signoff/pending)):
+
+- slice utilization at the floorplan, 60.5% against 66%: the plan's four
+  full-height memory columns leave the channels beside them short of
+  vertical tracks at 66% (run records r06 and r09);
+- die area against its goal, 26,019 um2 against 23,750 for the slice and
+  267,405 um2 against 246,500 for the top: both outlines follow from the
+  slice's utilization;
+- drc rule M4.W.3 at the top, 11,213 markers, a 'tool:' row: the deck
+  reads the memories inside the slices as empty cells, so the via pads on
+  their M4 supply pins stand alone; the slice's own run passes the deck,
+  and `make check-memory-markers` finds every marker on such a pin.
+
+The top's levels check is open only on the slice's open verdict. The known
+weaknesses of the release are in the integration notes, section 6.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
