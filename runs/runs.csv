@@ -30,3 +30,5 @@ r12,mtt_slice,signoff,7a69536,7.9,0.0,5.7,,,4454.4,whole sign-off in make signof
 r12,goshen_mtt,signoff,7a69536,36.2,0.0,12.0,,,11760.6,whole sign-off in make signoff (5610 s of 6937 s in all); OPEN on drc M4.W.3 (tool row; 11213 markers) and levels and goals
 r12,mtt_slice,signoff,ffd166c,7.9,0.0,5.7,,,4454.4,second make signoff from a clean checkout (595 s); same figures; OPEN on the die-area goal alone
 r12,goshen_mtt,signoff,ffd166c,36.2,0.0,12.0,,,11760.6,second make signoff (5393 s of 6435 s in all; 29 of 29 steps passed); same figures; OPEN on drc M4.W.3 (tool row) and levels and goals
+r14,mtt_slice,signoff,f25c869,7.9,0.0,5.7,,,4454.4,release run of v1.0: make signoff from a clean checkout (740 s); same figures as r12; OPEN on the die-area goal alone
+r14,goshen_mtt,signoff,f25c869,36.2,0.0,12.0,,,11760.6,release run of v1.0 (5994 s of 7276 s in all; 29 of 29 steps passed); same figures as r12; OPEN on drc M4.W.3 (tool row) and levels and goals

@@ -37,7 +37,9 @@ memory marker check, which failed on the slice's open verdict before it
 read a marker; it now asks for the slice's deck alone (commit 14b1c28)
 and passed on that build by hand. A second `make signoff`, from a clean
 checkout of commit ffd166c with that change, passed all 29 of its steps in
-1 h 47 min with the same layouts, verdicts and figures (run record r12).
+1 h 47 min with the same layouts, verdicts and figures (run record r12),
+and so did the release run from a clean checkout of commit f25c869 (tag
+`v1.0`) in 2 h 1 min (run record r14).
 
 The open items stand in [signoff/pending](signoff/pending) with their
 figures and causes:
@@ -102,7 +104,7 @@ The following table gives each target against its measured figure.
 | Scan shift through every chain | no wrong bit | 8 slice chains, 9 top chains | scan shift |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20, top 26 of 30 and 18 of 20 | sign-off mutants |
 | RTL coverage, lines and branches | 90% | 100% at both levels | sign-off coverage |
-| `make signoff` from a clean checkout | under 6 h | 1 h 56 min (6,937 s) at 7a69536, 1 h 47 min (6,435 s) at ffd166c | run record r12 |
+| `make signoff` from a clean checkout | under 6 h | 1 h 56 min (6,937 s) at 7a69536, 1 h 47 min (6,435 s) at ffd166c, 2 h 1 min (7,276 s) at f25c869 (v1.0) | run records r12, r14 |
 
 Run records are in [runs/](runs/), with [runs/runs.csv](runs/runs.csv)
 for every run that decided something;
@@ -111,16 +113,19 @@ slice was brought to a clean route.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. The tag goes on a commit only
-once `make signoff` from a clean checkout of it has given the verdicts and
-figures of this README; the record of that run, run record r14, is added
-to [runs/](runs/) in the commit after the tag.
+Release 1.0 is commit f25c869, tagged `v1.0`. The tag went on it once
+`make signoff` from a clean checkout of it had given the verdicts and
+figures of its README: all 29 steps passed in 2 h 1 min (7,276 s), with
+the same layouts byte for byte, verdicts and figures as the runs of
+7a69536 and ffd166c ([runs/r14_release.rst](runs/r14_release.rst)). The
+commits after the tag add that run's record and change no build input.
 
 **Release 1.0 is not signed off.** Its layouts, verdicts and figures are
 those of the State section and the table above.
 
 `make handoff` collects its views in `build/handoff`, as the integration
-notes, section 1, describe:
+notes, section 1, describe; the manifest of the release run is
+[runs/handoff_manifest_v1.0.txt](runs/handoff_manifest_v1.0.txt):
 
 - `goshen_mtt.gds`, the assembled unit with its eight slices, in which the
   platform memories stand as empty cells to be merged at integration;
