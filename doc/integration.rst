@@ -170,7 +170,8 @@ full.
 
 The open items stand in ``signoff/pending`` with their figures and causes.
 The following list gives them as of the ``make signoff`` run of commit
-7a69536.
+7a69536, which the release run of commit f25c869 (tag ``v1.0``, run
+record r14) repeated with the same figures.
 
 * The slice's utilization at the floorplan is 60.5% against the plan's
   66%; the plan's four full-height memory columns leave the channels
