@@ -327,6 +327,7 @@ module goshen_mtt
     .evt_update      (evt_update),
     .evt_refused     (evt_refused),
     .burst_made      (slice_bst_valid),
+    .made_engine     (slice_bst_dst),
     .delivered       (delivered),
     .delivered_slice (delivered_slice)
   );

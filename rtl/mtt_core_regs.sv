@@ -28,6 +28,7 @@ module mtt_core_regs
 
   // Burst flow for update completion
   input  logic [SLICES-1:0]             burst_made,
+  input  logic [SLICES-1:0][2:0]        made_engine,
   input  logic [ENGINES-1:0]            delivered,
   input  logic [ENGINES-1:0][2:0]       delivered_slice
 );
@@ -52,6 +53,7 @@ module mtt_core_regs
   logic                            clear;
   logic [SLICES-1:0][FIELDS-1:0]   event_seen;
   logic [SLICES-1:0]               made_seen;
+  logic [SLICES-1:0][2:0]          made_engine_seen;
   logic [SLICES-1:0][FIELDS-1:0][31:0] counter;
   logic [31:0]                     selected_count;
 
@@ -135,6 +137,10 @@ module mtt_core_regs
     end
   end
 
+  always_ff @(posedge clk) begin
+    made_engine_seen <= made_engine;
+  end
+
   // Counters
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     for (genvar f = 0; f < FIELDS; f++) begin : g_field
@@ -146,6 +152,7 @@ module mtt_core_regs
           .rst_n           (rst_n),
           .clear           (clear),
           .burst_made      (made_seen[s]),
+          .made_engine     (made_engine_seen[s]),
           .delivered       (delivered),
           .delivered_slice (delivered_slice),
           .update_seen     (event_seen[s][f]),

@@ -13,6 +13,7 @@ module mtt_upd_track
 
   // Bursts made by the slice and updates written or refused, registered
   input  logic                     burst_made,
+  input  logic [2:0]               made_engine,
   input  logic                     update_seen,
 
   // Bursts delivered at the burst ports
@@ -22,42 +23,61 @@ module mtt_upd_track
   output logic [31:0]              done_count
 );
 
-  // Bursts between the slice and the ports stay well under half this range
-  localparam int TRACK_W = 8;
+  // Bursts of one slice keep their order only towards one engine, so each
+  // engine's bursts are followed on their own. At most BST_CREDITS + 2
+  // bursts of the slice wait for one engine (landing FIFO and port skid
+  // buffer), and one more is counted early, so these counts never wrap.
+  localparam int COUNT_W = $clog2(BST_CREDITS + 4) + 1;
 
-  logic [TRACK_W-1:0] made_count;
-  logic [TRACK_W-1:0] delivered_count;
-  logic [3:0]         delivered_now;
-  logic [TRACK_W-1:0] snapshot_made;
-  logic [TRACK_W-1:0] distance;
-  logic               reached;
-  logic [31:0]        seen_count;
-  logic [31:0]        snapshot_seen;
-  logic               pending;
-  logic               waiting;
+  logic [ENGINES-1:0]              made_now;
+  logic [ENGINES-1:0]              delivered_now;
+  logic [ENGINES-1:0][COUNT_W-1:0] in_flight;
+  logic [ENGINES-1:0][COUNT_W-1:0] in_flight_next;
+  logic [ENGINES-1:0][COUNT_W-1:0] remaining;
+  logic [ENGINES-1:0]              drained;
+  logic                            reached;
+  logic [31:0]                     seen_count;
+  logic [31:0]                     snapshot_seen;
+  logic                            pending;
+  logic                            waiting;
 
-  // Made and delivered counts
+  // Bursts in flight to each engine
   always_comb begin
-    delivered_now = 4'd0;
     for (int e = 0; e < ENGINES; e++) begin
-      delivered_now = delivered_now + 4'(delivered[e] && delivered_slice[e] == SLICE);
+      made_now[e]       = burst_made && made_engine == 3'(e);
+      delivered_now[e]  = delivered[e] && delivered_slice[e] == SLICE;
+      in_flight_next[e] = in_flight[e] + COUNT_W'(made_now[e]) - COUNT_W'(delivered_now[e]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      made_count      <= '0;
-      delivered_count <= '0;
-    end else begin
-      made_count      <= made_count + TRACK_W'(burst_made);
-      delivered_count <= delivered_count + TRACK_W'(delivered_now);
+    if (!rst_n)
+      in_flight <= '0;
+    else
+      in_flight <= in_flight_next;
+  end
+
+  // Bursts ahead of the pending snapshot
+  // The snapshot takes the bursts in flight to each engine. While it is
+  // pending, each delivery to that engine counts one of them off; later
+  // bursts to the same engine are delivered after them, so the count stops
+  // at zero.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!pending)
+        remaining[e] <= in_flight_next[e];
+      else if (delivered_now[e] && !drained[e])
+        remaining[e] <= remaining[e] - 1'b1;
     end
   end
 
-  // The delivered count has reached the snapshot once the difference is
-  // zero or negative, in modular arithmetic.
-  assign distance = snapshot_made - delivered_count;
-  assign reached  = distance == '0 || distance[TRACK_W-1];
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      drained[e] = remaining[e] == '0;
+    end
+  end
+
+  assign reached = &drained;
 
   // Snapshot and completion
   // One snapshot is pending at a time. Updates seen meanwhile wait for the
@@ -84,10 +104,8 @@ module mtt_upd_track
   end
 
   always_ff @(posedge clk) begin
-    if (!pending) begin
-      snapshot_made <= made_count + TRACK_W'(burst_made);
+    if (!pending)
       snapshot_seen <= seen_count + 32'(update_seen);
-    end
   end
 
 endmodule
