@@ -22,6 +22,7 @@
     "rtl/mtt_slice.sv",
     "rtl/mtt_sync.sv",
     "rtl/mtt_reset_sync.sv",
+    "rtl/mtt_reset_state.sv",
     "rtl/mtt_port_flop.sv",
     "rtl/mtt_key_hash.sv",
     "rtl/mtt_round_robin.sv",

@@ -5,6 +5,7 @@
 -f rtl/mtt_slice.f
 rtl/mtt_sync.sv
 rtl/mtt_reset_sync.sv
+rtl/mtt_reset_state.sv
 rtl/mtt_port_flop.sv
 rtl/mtt_key_hash.sv
 rtl/mtt_round_robin.sv

@@ -40,6 +40,7 @@ module mtt_apb
 
   logic        apb_rst_n;
   logic        core_rst_n;
+  logic        core_running;
   logic        tables_ready_sync;
   logic        ack_sync;
   state_t      state;
@@ -70,17 +71,23 @@ module mtt_apb
     .sync_rst_n  (apb_rst_n)
   );
 
-  mtt_reset_sync u_core_reset (
+  // The transfer control and STATUS read the core reset state only through
+  // its synchronised copy, which asserts two or three pclk edges after
+  // rst_n falls. The error bit of a core answer also reads the reset at
+  // once, so that an access that the reset meets before its answer still
+  // ends with PSLVERR. It is the one flop that does, and it decides nothing
+  // else. Neither copy is cleared by the APB reset, so STATUS reads the
+  // same across one.
+  mtt_reset_state u_core_reset (
     .clk         (pclk),
     .async_rst_n (rst_n),
-    .sync_rst_n  (core_rst_n)
+    .sync_rst_n  (core_rst_n),
+    .state_rst_n (core_running)
   );
 
-  // Follows the core domain alone, so that STATUS reads the same across an
-  // APB reset
   mtt_sync u_tables_ready_sync (
     .clk      (pclk),
-    .rst_n    (core_rst_n),
+    .rst_n    (1'b1),
     .async_in (tables_ready),
     .sync_out (tables_ready_sync)
   );
@@ -120,7 +127,7 @@ module mtt_apb
   assign is_core      = counter_read || (is_clear && write_q);
   assign is_local     = ((is_id || is_status) && !write_q) || is_scratch;
 
-  assign status = {18'd0, 6'(CONTEXTS), 6'd0, tables_ready_sync, !core_rst_n};
+  assign status = {18'd0, 6'(CONTEXTS), 6'd0, tables_ready_sync && core_running, !core_running};
 
   always_comb begin
     local_data = 32'd0;
@@ -134,7 +141,8 @@ module mtt_apb
 
   // Transfer control
   // The input registers still show the finished access for one cycle after
-  // pready, so SETTLE skips that cycle.
+  // pready, so SETTLE skips that cycle. The request to the core is high
+  // only in CORE.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       state          <= IDLE;
@@ -144,13 +152,14 @@ module mtt_apb
       prdata         <= 32'd0;
       scratch        <= 32'd0;
     end else begin
-      pready  <= 1'b0;
-      pslverr <= 1'b0;
-      prdata  <= 32'd0;
+      access_request <= 1'b0;
+      pready         <= 1'b0;
+      pslverr        <= 1'b0;
+      prdata         <= 32'd0;
       case (state)
         IDLE: begin
           if (access) begin
-            if (is_core && core_rst_n) begin
+            if (is_core && core_running) begin
               state <= CORE;
             end else begin
               state   <= RESPOND;
@@ -163,19 +172,18 @@ module mtt_apb
           end
         end
         CORE: begin
-          if (!core_rst_n) begin
-            state          <= RESPOND;
-            access_request <= 1'b0;
-            pready         <= 1'b1;
-            pslverr        <= 1'b1;
+          if (!core_running) begin
+            state   <= RESPOND;
+            pready  <= 1'b1;
+            pslverr <= 1'b1;
           end else if (access_request && ack_sync) begin
-            state          <= RESPOND;
-            access_request <= 1'b0;
-            pready         <= 1'b1;
+            state   <= RESPOND;
+            pready  <= 1'b1;
+            pslverr <= !core_rst_n;
             if (!write_q)
               prdata <= core_read_data;
-          end else if (!access_request && !ack_sync) begin
-            access_request <= 1'b1;
+          end else begin
+            access_request <= access_request || !ack_sync;
           end
         end
         RESPOND: begin
