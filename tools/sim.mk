@@ -86,7 +86,7 @@ xcheck-fails:
 # their own. A replay is visible only between the two, not at the top.
 HANDSHAKE_DIR     ?= build/handshake
 HANDSHAKE_SECONDS ?= 300
-HANDSHAKE_RTL      = mtt_pkg mtt_sync mtt_reset_sync mtt_event_counter mtt_upd_track \
+HANDSHAKE_RTL      = mtt_pkg mtt_sync mtt_reset_sync mtt_reset_state mtt_event_counter mtt_upd_track \
                      mtt_core_regs mtt_apb mtt_reset_ctrl
 HANDSHAKE_BENCH    = $(addprefix rtl/,$(addsuffix .sv,$(HANDSHAKE_RTL))) tb/handshake_tb.sv --top handshake_tb
 HANDSHAKE_SIM      = poppy sim --threads $(XCHECK_THREADS) --build-threads $(XCHECK_THREADS) \
