@@ -35,7 +35,7 @@ Stacked memories stand 0.48 um apart. Clock nets route on M4 and M5.
 Slew is repaired on the global routes with 15% of the limit in hand and
 the scan enable's case lifted, and timing is repaired there at both
 corners. The placer keeps cells out of a 6 x 4 um box in the pin band
-below each column's pin-side corner. A last ECO stage repairs what the
+below each column's west corner. A last ECO stage repairs what the
 extracted routes still show and routes the changed nets again.
 
 3 Results

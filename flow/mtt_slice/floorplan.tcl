@@ -182,19 +182,19 @@ channel_region east_channel \
 # ---------------------------------------------------------------------------
 # Column corners
 # ---------------------------------------------------------------------------
-# Every wire to a column's lowest pins and every net that enters its
-# channel turns at the column's corner on the pin side, where the routes
-# crowded most (up to 145% of the tracks) and the detailed route and its
-# ECOs left their violations. The placer keeps cells out of a box in the
-# pin band below each such corner. The box is soft, because the row ends'
-# fixed cells stand in it.
+# Nets that enter a channel at the pin band turn at the columns' corners,
+# where the routes crowd most. The placer keeps cells out of a box in the
+# pin band below each column's west corner. For the two east columns that
+# is the pin side; the two mirrored columns keep theirs at the west corner
+# too, because boxes at their pin-side corners left more edges short at
+# global route. The boxes are soft, because the row ends' fixed cells
+# stand in them.
 if {[llength $corner_keepout]} {
   lassign $corner_keepout keep_x keep_y
-  foreach {orient macros} $columns box $column_boxes {
-    lassign $box left bottom right
-    set edge [expr {$orient eq "FN" ? $right : $left}]
-    set keepout [odb::dbBlockage_create [block] [dbu [expr {$edge - $keep_x}]] \
-      [dbu [expr {$bottom - $keep_y}]] [dbu [expr {$edge + $keep_x}]] [dbu $bottom]]
+  foreach box $column_boxes {
+    lassign $box left bottom
+    set keepout [odb::dbBlockage_create [block] [dbu [expr {$left - $keep_x}]] \
+      [dbu [expr {$bottom - $keep_y}]] [dbu [expr {$left + $keep_x}]] [dbu $bottom]]
     $keepout setSoft
   }
 }

@@ -31,7 +31,7 @@ set macro_halo      1.08
 # wires to the upper one's lowest pins broke spacing to the lower one.
 set macro_stack_gap 0.48
 
-# Placement kept out of the pin band below each column's pin-side corner
+# Placement kept out of the pin band below each column's west corner
 # (half width, height)
 set corner_keepout  {3.0 4.0}
 set pin_layer       M5
