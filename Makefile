@@ -191,13 +191,32 @@ $(TOP_VIEWS) &: $(TOP_DIR)/abstract.inputs.sha
 	$(call run_stage,abstract,VIEW=ff FROM_STAGE=6_final,_ff)
 
 # ---------------------------------------------------------------------------
+# Hand-off SDC
+# ---------------------------------------------------------------------------
+# Each level's constraints by mode, with the budgets' clock reference
+# resolved on the routed layout, one mode a session.
+HANDOFF_SDC = $(foreach dir,$(SLICE_DIR) $(TOP_DIR),$(dir)/handoff.func.sdc $(dir)/handoff.shift.sdc)
+
+$(BUILD)/%/sdc.inputs.sha: $(BUILD)/%/6_final.odb $(FLOW_LIB) flow/$$*/setup.tcl \
+                           $$(wildcard constraints/$$*.*.sdc) $$(LAYOUT_DEPS_$$*) $(TOOL_FILES) FORCE
+	$(call write_hash,$(PNR))
+
+$(SLICE_DIR)/handoff.func.sdc $(SLICE_DIR)/handoff.shift.sdc &: $(SLICE_DIR)/sdc.inputs.sha
+	$(call run_stage,sdc,MODE=func,_func)
+	$(call run_stage,sdc,MODE=shift,_shift)
+
+$(TOP_DIR)/handoff.func.sdc $(TOP_DIR)/handoff.shift.sdc &: $(TOP_DIR)/sdc.inputs.sha
+	$(call run_stage,sdc,MODE=func,_func)
+	$(call run_stage,sdc,MODE=shift,_shift)
+
+# ---------------------------------------------------------------------------
 # Hand-off and sign-off
 # ---------------------------------------------------------------------------
 # The hand-off folder holds the assembled GDS, the top's LEF and Liberty,
 # the netlists and extracted parasitics of both levels and the SDC of each
 # mode, with a list of their checksums.
 .PHONY: handoff signoff
-handoff: $(SLICE_DIR)/6_final.gds $(TOP_DIR)/6_final.gds $(TOP_VIEWS) $(SLICE_VIEWS) scripts/handoff.sh
+handoff: $(SLICE_DIR)/6_final.gds $(TOP_DIR)/6_final.gds $(TOP_VIEWS) $(SLICE_VIEWS) $(HANDOFF_SDC) scripts/handoff.sh
 	bash scripts/handoff.sh $(BUILD) $(BUILD)/handoff
 
 # Every level from the RTL to GDS, then the sign-off command on each level

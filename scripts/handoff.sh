@@ -18,11 +18,12 @@ for corner in ss tt ff; do
 done
 
 # Both levels: routed netlist, extracted parasitics, constraints by mode
+# with their clock reference resolved
 for level in goshen_mtt mtt_slice; do
     cp "$build"/$level/6_final.v "$out/netlist/$level.v"
     cp "$build"/$level/6_final.spef "$out/spef/$level.spef"
     for mode in func shift; do
-        cp constraints/$level.$mode.sdc "$out/sdc/"
+        cp "$build"/$level/handoff.$mode.sdc "$out/sdc/$level.$mode.sdc"
     done
 done
 

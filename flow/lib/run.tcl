@@ -120,6 +120,9 @@ switch $stage {
   abstract {
     source flow/lib/abstract.tcl
   }
+  sdc {
+    source flow/lib/handoff_sdc.tcl
+  }
   default {
     error "no stage $stage"
   }
