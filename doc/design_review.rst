@@ -70,10 +70,12 @@ top-level testbench (``+test=NAME``) or flow runs recorded in runs/.
      - A core reset during an APB handshake left ``pready`` low for the whole
        reset and replayed the write after it.
      - high
-     - The core reset is also synchronised into ``pclk``. A waiting access
-       ends with ``PSLVERR``, and the core side acts only on a new access.
+     - The core reset is also synchronised into ``pclk``, and the transfer
+       control reads that state only through a second synchroniser. A
+       waiting access ends with ``PSLVERR``, and the core side acts only on
+       a new access.
      - ``core_reset`` (short and long pulses, access waiting and during
-       reset)
+       reset), register handshake bench (``make handshake``)
    * - R-7
      - ``req_ready`` stayed high in the cycle in which the reset asserted, and
        rose two cycles before the slices left reset.
@@ -143,10 +145,12 @@ top-level testbench (``+test=NAME``) or flow runs recorded in runs/.
      - high
      - Order between updates and traffic is free until the update is counted
        in the slice's ``UPD_DONE`` register, which advances only once the
-       table is written and every earlier burst of that slice has left the
-       burst ports (section 8).
-     - ``updates`` (engine stalled with a burst queued, ``UPD_DONE`` held
-       until it leaves)
+       table is written and every burst of a pass issued before the update
+       has left the burst ports, followed for each engine on its own
+       (section 8).
+     - ``updates`` (each of slices 0 to 6 holds a burst at a stalled port
+       while engine 1 takes later bursts of that slice, then the updates are
+       written; ``UPD_DONE`` held until the stalled burst leaves)
    * - R-15
      - Port delays had no stated clock arrival, although port registers are
        clocked about 580 ps after the clock pin. Counted from the pin, a

@@ -42,9 +42,13 @@ request         valid/ready; ``req_ready[e]`` may fall in any cycle, and
 burst           valid/ready; ``bst_valid[e]`` stays high with its data until
                 taken; ``bst_ready[e]`` may change in any cycle
 update          valid/ready; ``upd_ready`` is low during and just after a core
-                reset, and while the addressed slice's lane is full
-APB             APB3 with ``pready`` and ``pslverr``; core registers add wait
-                states for the handshake into the core domain
+                reset, while the addressed slice's lane is full, and in the
+                cycle after each update that it takes
+APB             APB3 with ``pready`` and ``pslverr``. Counting the first
+                ``pclk`` edge at which ``psel`` is sampled high as edge 1,
+                ID, STATUS and SCRATCH, and every access answered with
+                ``PSLVERR`` at once, end at edge 4; a core register access
+                ends at edge 8 at the rated clocks
 =============== ============================================================
 
 3 Meeting Points
@@ -86,7 +90,8 @@ is free.
        other engines that queue behind one of them in a shared lane wait too.
        Every burst is delivered once engine e accepts again. No burst is lost
        or repeated, and ``UPD_DONE`` of a slice with a burst waiting does not
-       count updates written after that burst was made.
+       count an update issued after that burst's pass until the burst is
+       taken.
    * - All contexts of a slice busy
      - ``req_ready`` of engines whose requests hash to that slice falls once
        the landing FIFO beside the slice is full. Every request already taken
@@ -98,8 +103,10 @@ is free.
        ``CLEAR`` write are lost, and later events count from zero.
    * - APB against a core reset
      - An access to a core register while the core reset is asserted, or one
-       that is waiting when it asserts, ends with ``PSLVERR``. It is never
-       carried out after the reset, however short the reset.
+       that is still waiting, with ``pready`` low, when it asserts, ends with
+       ``PSLVERR``. It is never carried out after the reset, however short
+       the reset. The Goshen-MTT Specification, section 10.1, gives how many
+       ``pclk`` edges the APB side takes to see the reset.
 
 4 Resets
 ========
@@ -111,17 +118,19 @@ From the edge at which ``rst_n`` falls, ``req_ready``, ``upd_ready`` and
 ``bst_valid`` are low. Requests, bursts and updates in flight are lost. The
 counters read 0 once the reset ends. After ``rst_n`` rises each slice clears
 its tables, which takes 256 core cycles, and the request and update ports
-open a few cycles after the last slice is done. STATUS bit 1 then reads 1.
+open 264 ``clk`` cycles after ``rst_n`` rises. STATUS bit 1 then reads 1,
+with the lag that the Goshen-MTT Specification, section 10.1, gives.
 Every table entry is invalid after a core reset, so a request taken before
 the context engine has written its region ends with REGION_MISS.
 
 4.2 APB reset
 -------------
 
-While ``presetn`` is low, ``pready``, ``pslverr`` and ``prdata`` are low.
-SCRATCH reads 0 afterwards. Traffic, tables and counters are not affected. A
-core register access that was waiting is dropped and never answered. A
-waiting CLEAR stands if ``presetn`` falls at or after the fifth ``pclk``
+A ``presetn`` pulse of any length is an APB reset. From the first ``pclk``
+edge after ``presetn`` falls until it rises, ``pready``, ``pslverr`` and
+``prdata`` are low and SCRATCH is cleared. Traffic, tables and counters are
+not affected. A core register access that was waiting is dropped and never
+answered. A waiting CLEAR stands if ``presetn`` falls at or after the fifth ``pclk``
 edge of the transfer (the first edge with ``psel`` sampled high is the
 first), and is not carried out if it falls before the fourth. The
 Goshen-MTT Specification, section 10.2, gives the handshake's edges.

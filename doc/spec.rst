@@ -48,8 +48,10 @@ bursts a cycle, which meets the required min(1, CONTEXTS/10).
 -------------
 
 Every output comes straight from a flop and every input goes straight to a
-flop, with one exception: a burst port's ``bst_ready`` also selects within
-that port's two-entry output skid buffer. The following table gives the top
+flop, with three exceptions: a burst port's ``bst_ready`` also selects within
+that port's two-entry output skid buffer, and ``req_valid`` and ``upd_valid``
+also pass a gate into their port's occupancy and ready flops (the push of the
+request skid buffer and of the update input register). The following table gives the top
 ports. Engine e uses bits [128e+127:128e] of ``req_data`` and bits
 [112e+111:112e] of ``bst_data``.
 
@@ -170,7 +172,7 @@ Bits       Field     Meaning
 
 The update unit of the slice refuses an update whose table code is 5 to 7,
 whose reserved bits are not zero, whose index is beyond the table, whose data
-has a bit set outside the word's fields (the parity position included),
+has a bit set in a reserved field, in the parity position or above the word,
 whose level-1 count is above 4, whose run has start plus length above
 2,097,152, or whose validity high half has no staged low half of the same
 index. A refused update writes nothing and is counted.
@@ -394,18 +396,32 @@ progress.
 
 The update port's input register sits at the spine centre. The slice field
 selects the lane to that slice. An update is accepted at the port only when
-that slice's lane can take it. A slice takes at most one update every second
-cycle, so lookups keep at least half of its issue slots.
+that slice's lane can take it. The port takes at most one update every second
+cycle. A slice takes at most one update every second cycle, so lookups keep
+at least half of its issue slots.
 
 8 Ordering and Completion
 =========================
 
 Requests of one engine to one slice are taken in order. Between an update and
 a request or burst at the ports the order is free until the update is counted
-in its slice's ``UPD_DONE`` register. That count advances only once the table
-is written (or the update refused) and every burst that the slice made before
-the write has left the burst ports. Once ``UPD_DONE`` has counted an update,
-every request accepted later sees it.
+in its slice's ``UPD_DONE`` register. ``UPD_DONE`` counts the slice's updates
+in the order in which the update port took them, so a count of N means the
+first N. That count advances only once the table is written (or the update
+refused) and every burst of a pass issued before the update has left the
+burst ports. Once ``UPD_DONE`` has counted an update, every request accepted
+later sees it.
+
+The slice reports an update once its table is written and every burst of a
+pass issued before it has left the slice (section 9.2). ``UPD_DONE`` counts
+the update two ``clk`` cycles after the last burst of the slice that was in
+flight at the report has left the burst ports, or three cycles after the
+report if none was. Those bursts can include one of a later pass, sent in
+the cycle after the last burst of the earlier passes. An update reported
+while an earlier update of the same slice is still uncounted is taken up
+when that one is counted, with the bursts then in flight. In either case a
+later burst that waits at a stalled burst port holds the count until it
+leaves.
 
 9 Registers
 ===========
@@ -455,7 +471,8 @@ refusal is decided. A FORMAT pass reads no table and checks no parity.
 ====================
 
 The core clock ``clk`` runs at 1.11 GHz and ``pclk`` at 100 MHz,
-asynchronous to it. Scan shift uses ``clk`` at 100 MHz with ``scan_en`` high.
+asynchronous to it. ``pclk`` may stop while no APB transfer is in progress.
+Scan shift uses ``clk`` at 100 MHz with ``scan_en`` high.
 
 ``rst_n`` and ``presetn`` are asynchronous, active low. Each is synchronised
 in its own domain and into the other.
@@ -472,19 +489,29 @@ the request and update ports once every slice is ready. The tables are
 therefore always cleared by a core reset.
 
 An APB access to a core register while the core reset is asserted, or one
-that is waiting when it asserts, ends with ``PSLVERR``. After reset the core
-side acts only on a new access, so no access is replayed, however short the
-reset. A waiting CLEAR that the reset cuts off is therefore never carried out
-after the reset, and the counters stay as the reset left them. ID, STATUS and
-SCRATCH answer as usual.
+that is still waiting, with ``pready`` low, when it asserts, ends with
+``PSLVERR``. After reset the core side acts only on a new access, so no
+access is replayed, however short the reset. A waiting CLEAR that the reset
+cuts off is therefore never carried out after the reset, and the counters
+stay as the reset left them. ID, STATUS and SCRATCH answer as usual.
+
+The APB side sees the core reset through a synchroniser, counted in ``pclk``
+edges. STATUS bit 0 reads 1, and an access to a core register ends with
+``PSLVERR`` at once, from the second edge after ``rst_n`` falls until the
+third edge after it rises. STATUS bit 1 reads 1 from the second edge after
+the ports open until the second edge after ``rst_n`` falls, and never
+together with bit 0. A synchroniser stage that resolves late can add one
+edge to any of these.
 
 10.2 APB reset alone
 --------------------
 
-From the first ``pclk`` edge at which ``presetn`` is low, and while it stays
-low, ``pready``, ``pslverr`` and ``prdata`` are low and SCRATCH is cleared. An access to the core that is waiting is dropped by the
-core side and never answered. Traffic, tables, counters and STATUS are not
-affected, and STATUS reads as before from the first access after the reset.
+A ``presetn`` pulse of any length is an APB reset. From the first ``pclk``
+edge after ``presetn`` falls until it rises, ``pready``, ``pslverr`` and
+``prdata`` are low and SCRATCH is cleared. An access to the core that is
+waiting is dropped by the core side and never answered. Traffic, tables,
+counters and STATUS are not affected, and STATUS reads as before from the
+first access after the reset.
 
 A core access passes the handshake at fixed ``pclk`` edges. Counting the
 first edge at which ``psel`` is sampled high as edge 1, the request to the
@@ -555,9 +582,9 @@ At 66% the channels' wires to the memories left the detailed route with
 some 6,000 violations, and at 64% with 50 to 700. The slice is therefore
 built at 60.5%, which routes clean, and the 66% target stays open. Stacked
 memories stand 0.48 um apart, since abutting, one memory's top supply
-stripe comes within 0.048 um of the next one's on M4. No cell is placed in
-a box of 6 x 4 um in the pin band below each column's pin-side corner,
-where every wire into a channel turns and the routes were most crowded.
+stripe comes within 0.048 um of the next one's on M4. The placer keeps cells
+out of a box of 6 x 4 um in the pin band below each column's west corner,
+where wires into the channels turn and the routes were most crowded.
 
 12.2 Top
 --------
@@ -769,16 +796,21 @@ between slices.
 
 The RTL is frozen at commit f27f94a, whose change (four copies of the
 table-clear register for the run banks' write data) was called for by the
-routed slice's timing. Both levels have since been routed, extracted and
-proved equal to this RTL. A later change to the RTL needs a reason from a
+routed slice's timing. A later change to the RTL needs a reason from a
 report, a review or a failing test, given in its commit.
 
-Two such changes have been made since. Either reset now sets the
-core-domain synchroniser of the register handshake's request, so that a
-request that the APB side still holds after a short reset of either domain
-is seen high and not started again (section 10.1). A bench run with a
-probe on the handshake had shown the core side carrying a waiting read and
-a waiting CLEAR out again a few nanoseconds after such a reset. The
-``pclk`` copy of ``tables_ready`` now follows the core reset alone, so that
-STATUS reads the same across an APB reset (section 10.2), where a bench
-case had read bit 1 low in the first cycle after the APB reset.
+The following changes have been made since, each with its reason in its
+commit.
+
+* Either reset sets the core-domain synchroniser of the register
+  handshake's request, so that a request that the APB side still holds
+  after a short reset of either domain is seen high and not started again
+  (section 10.1).
+* ``UPD_DONE`` follows the bursts of its slice to each engine on their own
+  (section 8).
+* The APB transfer control and STATUS read the core reset through a
+  synchroniser, and the request to the core is high only while an access
+  waits for it (section 10.1). The error bit of a core answer is the one
+  flop that reads the reset at once. The ``pclk`` copy of ``tables_ready``
+  is cleared by neither reset, so STATUS reads the same across an APB
+  reset (section 10.2).
