@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# check_handoff.py : hand-off slack and slice pins against their sources
+# check_handoff.py : hand-off slack, constraints and slice pins
 # ===========================================================================
 """Judge the hand-off views.
 
 The top's slack from the fresh timing session must lie within the
-tolerance of the expected figures. Every LEF pin of the slice must have
-the same shapes, on the same layers, in the routed DEF's PINS and as pin
-shapes or labels in the slice's GDS cell, and neither holds a pin shape
-that the LEF lacks.
+tolerance of the expected figures. Each hand-off SDC must read alone,
+without a sourced file or a procedure of the sign-off helper. Every LEF
+pin of the slice must have the same shapes, on the same layers, in the
+routed DEF's PINS and as pin shapes or labels in the slice's GDS cell,
+and neither holds a pin shape that the LEF lacks.
 """
 
 import argparse
@@ -241,6 +242,30 @@ def check_pins(args):
     return report("handoff_pins_gds", problems) or failed
 
 
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+SDC_NAMES = [f"{level}.{mode}.sdc" for level in ("goshen_mtt", "mtt_slice") for mode in ("func", "shift")]
+
+
+def check_sdc(args):
+    """Each hand-off SDC must read alone: no file sourced, no helper called"""
+    problems = []
+    for name in SDC_NAMES:
+        path = f"{args.sdc_dir}/{name}"
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            raise Unreadable(f"{path}: {error.strerror}")
+        if not any(line.startswith("create_clock") for line in lines):
+            raise Unreadable(f"{path}: no create_clock")
+        for number, line in enumerate(lines, 1):
+            code = line.split("#", 1)[0]
+            if re.search(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|clock_tree_built", code):
+                problems.append(f"{name} line {number}: {line.strip()}")
+    return report("handoff_sdc_alone", problems)
+
+
 def report(item, problems):
     for problem in problems[:20]:
         print(f"  {problem}")
@@ -264,10 +289,11 @@ def main():
     parser.add_argument("--cell", default="mtt_slice")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--layer-map", required=True, help="the kit's KLayout technology (.lyt)")
+    parser.add_argument("--sdc-dir", required=True, help="the hand-off SDC of both levels and modes")
     args = parser.parse_args()
 
     failed = False
-    for item, check in (("handoff_slack", check_slack), ("handoff_pins", check_pins)):
+    for item, check in (("handoff_slack", check_slack), ("handoff_pins", check_pins), ("handoff_sdc", check_sdc)):
         try:
             failed = check(args) or failed
         except (Unreadable, OSError) as error:

@@ -33,16 +33,9 @@ link_design goshen_mtt
 # ---------------------------------------------------------------------------
 # Constraints and parasitics
 # ---------------------------------------------------------------------------
-# The port budgets count from the register nearest the mean clock arrival
-# at both corners, which the SDC finds only with the tree flagged as built.
-# The flow's final stage reads the SDC again once the extracted wires are
-# in, and the wires after it, so this session does the same.
-set clock_tree_built 1
-read_sdc $handoff/sdc/goshen_mtt.func.sdc
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $handoff/spef/goshen_mtt.spef
-}
+# The usual order of a fresh session, with nothing set beforehand: the
+# hand-off SDC names the register whose clock pin its budgets count from,
+# so it must mean the same before the clocks are propagated.
 read_sdc $handoff/sdc/goshen_mtt.func.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
