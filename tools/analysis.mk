@@ -230,9 +230,9 @@ scan-shift-fails: $(SIM_CELLS) $(ANALYSIS_DIR)/inputs.txt
 # Hand-off views
 # ---------------------------------------------------------------------------
 # The top timed afresh from the hand-off folder alone, against the flow's
-# final report, and the slice's LEF pins against its routed DEF and its
-# cell in the hand-off GDS. Nothing here collects the hand-off, which
-# make handoff does.
+# final report, each hand-off SDC read for anything it sources, and the
+# slice's LEF pins against its routed DEF and its cell in the hand-off
+# GDS. Nothing here collects the hand-off, which make handoff does.
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_CHECK_DIR  = build/handoff-check
 HANDOFF_EXPECTED  ?= $(HANDOFF_CHECK_DIR)/expected.txt
@@ -240,10 +240,11 @@ HANDOFF_THREADS   ?= 2
 HANDOFF_PNR        = laypnr -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_KIT        = $(FLOW_HOME)/platforms/asap7
 HANDOFF_CASES      = $(HANDOFF_CHECK_DIR)/cases
-CHECK_HANDOFF      = python3 scripts/check_handoff.py --slack $(HANDOFF_CHECK_DIR)/slack.txt \
-                     --def build/mtt_slice/6_final.def --gds $(HANDOFF_DIR)/gds/goshen_mtt.gds \
+check_handoff      = python3 scripts/check_handoff.py --slack $(2)/slack.txt --sdc-dir $(1)/sdc \
+                     --def build/mtt_slice/6_final.def --gds $(1)/gds/goshen_mtt.gds \
                      --tech-lef $(HANDOFF_KIT)/lef/asap7_tech_1x_201209.lef \
                      --layer-map $(HANDOFF_KIT)/KLayout/asap7.lyt
+CHECK_HANDOFF      = $(call check_handoff,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
 
 .PHONY: check-handoff check-handoff-fails
 
@@ -254,25 +255,29 @@ $(HANDOFF_CHECK_DIR)/expected.txt: build/goshen_mtt/6_final.rpt FORCE
 	awk '/^worst slack max / {print "setup_ss", $$4} /^worst slack min / {print "hold_ff ", $$4}' $< > $@
 
 # A fresh session on every call, so that its figures belong to the
-# hand-off folder named
+# hand-off folder named. Arguments: views, output folder.
 define handoff_session
-	@test -f $(HANDOFF_DIR)/MANIFEST || { echo "FAIL handoff: no hand-off views in $(HANDOFF_DIR), which make handoff collects"; exit 1; }
-	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@rm -f $(HANDOFF_CHECK_DIR)/slack.txt
+	@test -f $(1)/MANIFEST || { echo "FAIL handoff: no hand-off views in $(1), which make handoff collects"; exit 1; }
+	@mkdir -p $(2)
+	@rm -f $(2)/slack.txt
 	@start=$$(date +%s); \
-	HANDOFF_DIR=$(HANDOFF_DIR) OUT_DIR=$(HANDOFF_CHECK_DIR) timeout $(ANALYSIS_SECONDS) $(HANDOFF_PNR) scripts/check_handoff.tcl \
-	  > $(HANDOFF_CHECK_DIR)/check_handoff.log 2>&1 || { tail -20 $(HANDOFF_CHECK_DIR)/check_handoff.log; exit 1; }; \
+	HANDOFF_DIR=$(1) OUT_DIR=$(2) timeout $(ANALYSIS_SECONDS) $(HANDOFF_PNR) scripts/check_handoff.tcl \
+	  > $(2)/check_handoff.log 2>&1 || { tail -20 $(2)/check_handoff.log; exit 1; }; \
 	echo "check_handoff timing: $$(( $$(date +%s) - start )) s"
 endef
 
 check-handoff: $(HANDOFF_EXPECTED) scripts/check_handoff.tcl flow/lib/kit.tcl
-	$(handoff_session)
+	$(call handoff_session,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
 	$(CHECK_HANDOFF) --expected $(HANDOFF_EXPECTED) --lef $(HANDOFF_DIR)/lef/mtt_slice.lef
 
 # Each part must fail on a bad input: an expected setup slack 5 ps above
-# the flow's, a slice LEF with req_data[0] moved half a pin pitch.
+# the flow's, a slice LEF with req_data[0] moved half a pin pitch, and
+# views whose SDC are the sign-off constraints, which count the budgets
+# from the ideal clock edge in a session that has not built the tree.
+HANDOFF_HELPER_SDC = $(HANDOFF_CASES)/helper_sdc
+
 check-handoff-fails: $(HANDOFF_EXPECTED) scripts/check_handoff.tcl flow/lib/kit.tcl tests/cases/lef_pin_moved.py
-	$(handoff_session)
+	$(call handoff_session,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
 	@mkdir -p $(HANDOFF_CASES)
 	awk '$$1 == "setup_ss" {$$2 += 5} {print}' $(HANDOFF_EXPECTED) > $(HANDOFF_CASES)/expected_moved.txt
 	$(call expect_failure,$(CHECK_HANDOFF) --expected $(HANDOFF_CASES)/expected_moved.txt \
@@ -283,5 +288,16 @@ check-handoff-fails: $(HANDOFF_EXPECTED) scripts/check_handoff.tcl flow/lib/kit.
 	  --lef $(HANDOFF_CASES)/pin_moved.lef,$(HANDOFF_CASES)/pin_moved.log,^FAIL handoff_pins_def)
 	@grep -q '^FAIL handoff_pins_gds' $(HANDOFF_CASES)/pin_moved.log || { echo "no GDS pin failure"; exit 1; }
 	@echo "hand-off check failed on the moved LEF pin, as it must"
+	@rm -rf $(HANDOFF_HELPER_SDC)
+	@mkdir -p $(HANDOFF_HELPER_SDC)/views/sdc
+	@for item in $(HANDOFF_DIR)/*; do \
+	  [ "$$(basename $$item)" = sdc ] || ln -s $(abspath $(HANDOFF_DIR))/$$(basename $$item) $(HANDOFF_HELPER_SDC)/views/; done
+	cp constraints/goshen_mtt.*.sdc constraints/mtt_slice.*.sdc $(HANDOFF_HELPER_SDC)/views/sdc/
+	$(call handoff_session,$(HANDOFF_HELPER_SDC)/views,$(HANDOFF_HELPER_SDC))
+	$(call expect_failure,$(call check_handoff,$(HANDOFF_HELPER_SDC)/views,$(HANDOFF_HELPER_SDC)) \
+	  --expected $(HANDOFF_EXPECTED) --lef $(HANDOFF_DIR)/lef/mtt_slice.lef,$(HANDOFF_HELPER_SDC)/check.log,^FAIL handoff_sdc_alone)
+	@grep -q '^FAIL handoff_setup_ss\|^FAIL handoff_hold_ff' $(HANDOFF_HELPER_SDC)/check.log \
+	  || { echo "no slack failure on the sign-off constraints"; exit 1; }
+	@echo "hand-off check failed on the sign-off constraints read alone, as it must"
 
 .DEFAULT_GOAL := $(ANALYSIS_GOAL)
