@@ -10,6 +10,7 @@ module mtt_reset_state (
 );
 
   logic first_stage;
+  logic caught_n;
   logic state_first_stage;
 
   // Asynchronous assertion, synchronous release
@@ -24,10 +25,17 @@ module mtt_reset_state (
   end
 
   // State copy
-  // first_stage catches a reset of any length, but falls at any time, so
-  // two more stages take both of its edges to logic that reads the state.
+  // caught_n catches a reset of any length, but falls at any time, so two
+  // more stages take both of its edges to logic that reads the state.
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n)
+      caught_n <= 1'b0;
+    else
+      caught_n <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    state_first_stage <= first_stage;
+    state_first_stage <= caught_n;
     state_rst_n       <= state_first_stage;
   end
 

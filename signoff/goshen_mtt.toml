@@ -178,7 +178,7 @@ reason = "the register handshake's request and acknowledge and the ports-open st
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-reason = "rst_n clears its synchronisers at once and is released through one in each domain"
+reason = "rst_n clears its synchronisers at once and is released through one in each domain; in the pclk domain a third chain, cleared at once and two stages long, gives the APB transfer control the core reset's state"
 
 [[crossing]]
 scheme = "reset"
