@@ -32,3 +32,6 @@ r12,mtt_slice,signoff,ffd166c,7.9,0.0,5.7,,,4454.4,second make signoff from a cl
 r12,goshen_mtt,signoff,ffd166c,36.2,0.0,12.0,,,11760.6,second make signoff (5393 s of 6435 s in all; 29 of 29 steps passed); same figures; OPEN on drc M4.W.3 (tool row) and levels and goals
 r14,mtt_slice,signoff,f25c869,7.9,0.0,5.7,,,4454.4,release run of v1.0: make signoff from a clean checkout (740 s); same figures as r12; OPEN on the die-area goal alone
 r14,goshen_mtt,signoff,f25c869,36.2,0.0,12.0,,,11760.6,release run of v1.0 (5994 s of 7276 s in all; 29 of 29 steps passed); same figures as r12; OPEN on drc M4.W.3 (tool row) and levels and goals
+r15,goshen_mtt,6_final,d75b550,34.1,0.0,12.5,,0,12241.8,top rebuilt after the repairs (UPD_DONE per engine; APB core reset state; hand-off SDC); flow final stage
+r15,mtt_slice,signoff,d75b550,7.9,0.0,5.7,,,4454.4,make signoff from a clean checkout (981 s); slice layout unchanged; OPEN on the die-area goal alone
+r15,goshen_mtt,signoff,d75b550,40.7,0.0,12.0,,,12255.5,make signoff from a clean checkout (4741 s of 7040 s; 29 of 29 steps passed); OPEN on drc M4.W.3 (tool row; 11098 markers) and levels and goals

@@ -5,19 +5,19 @@ goshen_mtt,bench_latency_cycles,12
 goshen_mtt,bench_uniform_bursts_per_kcycle,436
 goshen_mtt,bench_workload_from_ns,2553
 goshen_mtt,bench_workload_to_ns,4353
-goshen_mtt,cell_area_um2,11760.6
+goshen_mtt,cell_area_um2,12255.5
 goshen_mtt,core_area_um2,267405
 goshen_mtt,die_area_um2,267405
-goshen_mtt,excepted_endpoints,264
+goshen_mtt,excepted_endpoints,268
 goshen_mtt,exceptions,15
-goshen_mtt,hold_slack_ns,0.012035
+goshen_mtt,hold_slack_ns,0.012042
 goshen_mtt,max_delays_ns,0.9
 goshen_mtt,period_ns,0.9
-goshen_mtt,power_mw,298.317
-goshen_mtt,setup_slack_ns,0.03617
-goshen_mtt,synth_cells,46309
-goshen_mtt,timed_endpoints,75964
-goshen_mtt,wire_length_um,1.15994e+06
+goshen_mtt,power_mw,299.817
+goshen_mtt,setup_slack_ns,0.040712
+goshen_mtt,synth_cells,47456
+goshen_mtt,timed_endpoints,77862
+goshen_mtt,wire_length_um,1.18938e+06
 mtt_slice,bench_bursts_per_kcycle,1000
 mtt_slice,bench_cycles,6493
 mtt_slice,bench_latency_cycles,12
