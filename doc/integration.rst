@@ -40,16 +40,32 @@ Each level's GDS holds only layers that the kit's layer properties list
 (``make check-gds-layers``), and every cell of either routed netlist drives
 a load (``make check-loads``).
 
+Each hand-off SDC is the level's constraints for its mode with the port
+budgets' clock reference resolved: it names the clock pin of the register
+nearest the mean clock arrival at SS and FF in the routed layout, and
+sources nothing. It therefore reads alone and means the same whether the
+clocks are propagated before or after it. The following table gives the
+registers (``make handoff``, build of commit d75b550).
+
+============== ====== =================================================== ========= =========
+Level          Clock  Register whose clock pin the budgets count from      Mean, SS  Mean, FF
+============== ====== =================================================== ========= =========
+``goshen_mtt`` clk    ``g_bst_lane[3].u_fifo.g_entry[0].stored_data[92]`` 447.8 ps  283.2 ps
+``goshen_mtt`` pclk   ``u_apb.prdata[13]``                                166.4 ps  99.3 ps
+``mtt_slice``  clk    ``u_context.gen_entry[7].progress[16]``             255.1 ps  145.6 ps
+============== ====== =================================================== ========= =========
+
+Both modes of a level use the same register. The mean is that of the
+level's own registers, midway between early and late arrival, which the
+register's arrival stands for at both corners.
+
 ``make check-handoff`` loads the hand-off views alone in a fresh timing
-session (top netlist, slice Liberty, SPEF and the functional SDC) and
+session (top netlist, slice Liberty, SPEF and the functional SDC) in the
+usual order, the SDC and then the SPEF, with nothing set beforehand. It
 reproduces the top's worst setup at SS and hold at FF of the flow's final
-report within 2 ps. It reads the SDC, the SPEF, the SDC again and the
-SPEF again, as the flow and sign-off do, because the SDC picks the
-register that the port budgets count from by the clock arrivals it finds.
-The same check matches every LEF pin of the slice to the routed DEF and
-to the slice cell in the hand-off GDS. The SDC sources the sign-off
-command's helper for the mean clock arrival, which is not in the
-hand-off.
+report within 2 ps, and fails on a hand-off SDC that sources a file or
+calls the sign-off helper. The same check matches every LEF pin of the
+slice to the routed DEF and to the slice cell in the hand-off GDS.
 
 2 Pins
 ======
@@ -86,22 +102,20 @@ budgets of the specification count from that arrival:
 
 The following table gives the clock arrivals after the clock pin in the
 routed layouts of both levels, timed flat on their extracted parasitics
-(late arrivals; layout of commit 772fb24, figures of the ``make signoff``
-build of commit 7a69536, whose layout is the same byte for byte). After
-routing, the top's own registers are balanced to the slices' mean on the
-extracted wires. The port budgets count from the mean of early and late
-arrival, which is 36 ps earlier at SS and 22 ps earlier at FF (455.6 and
-292.9 ps for the slice registers).
+(late arrivals, ``make signoff`` build of commit d75b550). After routing,
+the top's own registers are balanced to the slices' mean on the extracted
+wires. The port budgets count from the mean of early and late arrival of
+the top's own registers, 447.8 ps at SS and 283.2 ps at FF (section 1).
 
 ========================== ============ ============
 Figure                     SS           FF
 ========================== ============ ============
-Slice clock pins (taps)    229.3 to     163.7 to
-                           230.5 ps     164.6 ps
-Tap spread                 1.27 ps      0.92 ps
-Top registers, mean        490.0 ps     308.6 ps
-Slice registers, mean      491.6 ps     315.1 ps
-All registers, mean        491.2 ps     313.5 ps
+Slice clock pins (taps)    231.5 to     165.3 to
+                           234.2 ps     167.5 ps
+Tap spread                 2.62 ps      2.28 ps
+Top registers, mean        483.5 ps     304.7 ps
+Slice registers, mean      494.6 ps     317.4 ps
+All registers, mean        491.9 ps     314.3 ps
 ========================== ============ ============
 
 An engine clocked earlier than this launches into the abutting port
@@ -118,22 +132,22 @@ The slice keeps the rest of the 900 ps cycle less the 27 ps setup
 uncertainty. The following table gives the split in the functional mode
 and the least margin that flat timing of the routed unit finds over the
 eight copies (``make slice-positions``, table in runs/slice_positions.txt,
-``make signoff`` build of commit 7a69536). The Goshen-MTT Specification,
+``make signoff`` build of commit d75b550). The Goshen-MTT Specification,
 section 13.2, derives the split.
 
 ================================= ======== ======== ========= ============== ==========
 Group                             Way      Top      Slice     Slice side,    Least
                                            share    share     worst copy     margin
 ================================= ======== ======== ========= ============== ==========
-requests, updates, bursts,        in       600 ps   273 ps    236.5 ps       36.5 ps
+requests, updates, bursts,        in       600 ps   273 ps    240.2 ps       32.8 ps
 ready and events, rst_n
-requests (req_ready)              out      650 ps   223 ps    200.5 ps       22.5 ps
-updates (upd_ready)               out      650 ps   223 ps    190.9 ps       32.1 ps
-bursts (bst_valid, bst_data,      out      650 ps   223 ps    215.0 ps       8.0 ps
+requests (req_ready)              out      650 ps   223 ps    201.3 ps       21.7 ps
+updates (upd_ready)               out      650 ps   223 ps    194.2 ps       28.8 ps
+bursts (bst_valid, bst_data,      out      650 ps   223 ps    217.6 ps       5.4 ps
 bst_dst)
-ready and events                  out      650 ps   223 ps    193.7 ps       29.3 ps
+ready and events                  out      650 ps   223 ps    196.8 ps       26.2 ps
 scan_in                           in       600 ps   273 ps    held at 0      none timed
-scan_out                          out      200 ps   673 ps    596.4 ps       76.6 ps
+scan_out                          out      200 ps   673 ps    596.9 ps       76.1 ps
 ================================= ======== ======== ========= ============== ==========
 
 Every copy, the four mirrored ones included, keeps every group within its
@@ -170,8 +184,7 @@ full.
 
 The open items stand in ``signoff/pending`` with their figures and causes.
 The following list gives them as of the ``make signoff`` run of commit
-7a69536, which the release run of commit f25c869 (tag ``v1.0``, run
-record r14) repeated with the same figures.
+d75b550 (run record r15).
 
 * The slice's utilization at the floorplan is 60.5% against the plan's
   66%; the plan's four full-height memory columns leave the channels
@@ -180,21 +193,29 @@ record r14) repeated with the same figures.
   slice, and 267,405 um2 against 246,500 for the unit, both set by the
   slice's utilization.
 * The sign-off deck's rule M4.W.3 flags the via pads on the memories' M4
-  supply pins inside the slices at the top (11,213 markers), since the
+  supply pins inside the slices at the top (11,098 markers), since the
   memories stand there as empty cells; the slice's own run passes the
   deck. ``make check-memory-markers`` fails on any such marker off those
   pins.
 
 The following weaknesses are known and not changed.
 
-* The hand-off SDC sources the sign-off command's helper for the mean
-  clock arrival, which is not among the hand-off views.
 * The routed ECO's own extraction reads the H-tree's trunk nets about 8%
   lighter than sign-off's (14.9 against 16.1 fF), which the top's hold
   margin of 5 ps in the ECO covers.
-* The specification does not bound how long after ``rst_n`` rises the
-  APB side still sees the core in reset, so the bench's first-access
-  cases accept either answer there.
+* ``pslverr`` of a core register's answer is the one ``pclk`` flop that
+  reads the core reset before its synchroniser, so that an access that
+  the reset meets just before its answer still ends with ``PSLVERR``. A
+  reset that falls within that flop's setup window at the answer edge can
+  give either answer, and the flop has the rest of the ``pclk`` cycle to
+  settle before the APB master samples it.
+* ``UPD_DONE`` takes up an update that its slice reports while an earlier
+  update of the slice is still uncounted only when that one is counted,
+  with the bursts then in flight, so a burst of a later pass that waits at
+  a stalled port can hold the count (specification section 8).
+* The testbench does not time ``UPD_DONE`` to the cycle, so a mutant of
+  the top's mutant check that delays a count by a few cycles (survivor 92,
+  run record r15) survives; the bench is the specification's locked copy.
 * The memories are empty cells in the GDS: the platform gives only their
   LEF, Liberty and models, so their layouts must be merged at
   integration.
