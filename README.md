@@ -21,10 +21,10 @@ integration [doc/integration.rst](doc/integration.rst).
 ## State
 
 **Not signed off.** Both levels were rebuilt from the RTL to GDS from a
-clean checkout of commit 7a69536, and `make signoff` ran the sign-off
-command on each level in full and every own check in 1 h 56 min
-([runs/r12_signoff_time.rst](runs/r12_signoff_time.rst)). Every check of
-the sign-off command passed at both levels except these:
+clean checkout of commit d75b550, and `make signoff` ran the sign-off
+command on each level in full and every own check in 1 h 57 min
+([runs/r15_repairs.rst](runs/r15_repairs.rst)). Every check of the
+sign-off command passed at both levels except these:
 
 - `mtt_slice`: SIGNOFF OPEN on its die-area goal alone, 27 checks passed
   ([runs/signoff_mtt_slice.txt](runs/signoff_mtt_slice.txt));
@@ -32,14 +32,8 @@ the sign-off command passed at both levels except these:
   (the slice's open verdict) and on its die-area goal, 27 checks passed
   ([runs/signoff_goshen_mtt.txt](runs/signoff_goshen_mtt.txt)).
 
-Every own check passed on that build, with its failing case, but for the
-memory marker check, which failed on the slice's open verdict before it
-read a marker; it now asks for the slice's deck alone (commit 14b1c28)
-and passed on that build by hand. A second `make signoff`, from a clean
-checkout of commit ffd166c with that change, passed all 29 of its steps in
-1 h 47 min with the same layouts, verdicts and figures (run record r12),
-and so did the release run from a clean checkout of commit f25c869 (tag
-`v1.0`) in 2 h 1 min (run record r14).
+Every own check passed on that build, each with its failing case: all 29
+steps of `make signoff` passed.
 
 The open items stand in [signoff/pending](signoff/pending) with their
 figures and causes:
@@ -52,80 +46,81 @@ figures and causes:
   slice's utilization;
 - drc rule M4.W.3 at the top, a 'tool:' row: the deck reads the platform's
   memories inside the slices as empty cells, so the slice grid's via pads
-  on their M4 supply pins are flagged (11,213 markers), where the slice's
+  on their M4 supply pins are flagged (11,098 markers), where the slice's
   own run takes the memories as their pins and passes the deck. `make
   check-memory-markers` stands in and finds every marker on such a pin.
 
-The four defects found before this build are fixed and tested (run record
-r13): a short core or APB reset no longer replays a waiting APB access
-(RTL change after the freeze, specification section 17), and a CLEAR cut
-off by an APB reset stands by the rule of section 10.2; no cell of either
-routed level is left without a load; the GDS holds only the kit's layers;
-and the Makefile names no tool. The known weaknesses are listed in the
-integration notes, section 6.
+This build carries four repairs made after release 1.0, each with its
+test (run record r15):
 
-The RTL is frozen at commit f27f94a with the two changes of section 17.
-The figures below come from the `make signoff` run of commit 7a69536,
-whose layouts are the same byte for byte as those of commit 772fb24
-(slice DEF sha256 489fbad9..., top 74c604d3...).
+- `UPD_DONE` follows each slice's bursts to each engine on its own, so an
+  update is no longer counted while an older burst of its slice waits at a
+  stalled burst port (bench test `updates`, which failed before);
+- the APB side reads the core reset through a synchroniser, and its
+  request to the core falls outside the CORE state, so a core reset that
+  meets a waiting access can no longer hang the APB port (register
+  handshake bench and the sign-off crossing check);
+- the hand-off SDC names the register that its port budgets count from and
+  sources nothing, so it means the same in a plain timing session (`make
+  check-handoff`, which fails on the former SDC);
+- the slice's corner keep-outs stand at the columns' west corners by
+  design, with the same slice layout byte for byte.
+
+The RTL is frozen at commit f27f94a with the changes listed in the
+specification, section 17. The figures below come from the `make signoff`
+run of commit d75b550. The slice's layout is the same byte for byte as
+that of commit 772fb24 (DEF sha256 489fbad9...); the top's was rebuilt
+(DEF b8d2ccf3...). The known weaknesses are listed in the integration
+notes, section 6.
 
 The following table gives each target against its measured figure.
 
-| Target | Limit | Measured (7a69536) | Check |
+| Target | Limit | Measured (d75b550) | Check |
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 900 ps | setup +7.9 ps, hold +5.7 ps at FF in sign-off; +8.8 / +7.6 ps in the flow | sign-off slack, flow final stage |
-| Core clock, top (slices as their routed views) | 900 ps | setup +36.2 ps, hold +12.0 ps at FF in sign-off; +27.2 / +11.9 ps in the flow | sign-off slack, flow final stage |
-| Flat timing across both levels, extracted, func SS setup | 0 ps | +8.8 ps; across slice edges +48.1 ps | flat timing |
-| Flat hold, FF, both modes | 0 ps | +7.6 ps; across slice edges +31.7 ps; scan hops +5,066.6 ps | flat timing |
-| Slice ports in all eight positions | within the slice's port budgets | all eight copies, least margin 8.0 ps (bursts out, u_slice4) | slice positions |
+| Core clock, top (slices as their routed views) | 900 ps | setup +40.7 ps, hold +12.0 ps at FF in sign-off; +34.1 / +12.5 ps in the flow | sign-off slack, flow final stage |
+| Flat timing across both levels, extracted, func SS setup | 0 ps | +8.8 ps; across slice edges +66.5 ps | flat timing |
+| Flat hold, FF, both modes | 0 ps | +7.6 ps; across slice edges +34.5 ps; scan hops +5,065.8 ps | flat timing |
+| Slice ports in all eight positions | within the slice's port budgets | all eight copies, least margin 5.4 ps (bursts out, u_slice6) | slice positions |
 | Sustained rate, lowest burst port | 1,000 bursts per 1,000 cycles | 1,000 | sign-off bench `workload` |
 | Latency, request to first burst | at most 14 cycles | 12 | sign-off bench `latency` |
 | Uniform traffic, lowest port | no bound | 436 bursts per 1,000 cycles | sign-off bench `uniform` |
-| Clock insertion, clock pin to any flop, SS | at most 646 ps | 516.2 ps | clock figures |
-| Skew flat / within a slice, SS | 120 / 60 ps | 49.0 / 47.7 ps | clock figures |
-| Slice tap arrivals, SS and FF | within 15 ps | 1.27 ps at 230 ps, 0.92 ps at 164 ps | tap report |
-| Hold buffers | under 7% of cell area | slice 4.77%, top 4.55% | cell shares |
-| SLVT share | at most 28% of cells | slice 9.88%, top 10.64% | cell shares |
+| Clock insertion, clock pin to any flop, SS | at most 646 ps | 519.8 ps | clock figures |
+| Skew flat / within a slice, SS | 120 / 60 ps | 58.8 / 47.7 ps | clock figures |
+| Slice tap arrivals, SS and FF | within 15 ps | 2.62 ps at 233 ps, 2.28 ps at 166 ps | tap report |
+| Hold buffers | under 7% of cell area | slice 4.77%, top 4.43% | cell shares |
+| SLVT share | at most 28% of cells | slice 9.88%, top 11.38% | cell shares |
 | Static IR drop, slice | 0.5% | 0.30% | sign-off ir |
 | Static IR drop, top | 2.0% | 1.84% | sign-off ir |
 | Static IR drop, top and slice together | 2.5% per rail | 2.14% | sum of the two |
 | Power on the workload, slice | no bound | 34.0 mW | sign-off power |
-| Power on the workload, top with its eight slices | no bound | 298.3 mW (the slices 8 x 34.0 mW, the top's own 26.3 mW) | sign-off power |
+| Power on the workload, top with its eight slices | no bound | 299.8 mW (the slices 8 x 34.0 mW, the top's own 27.8 mW) | sign-off power |
 | Die area, slice | goal at most 23,750 um2 | 26,019 um2, listed | sign-off goals |
 | Die area, top | goal at most 246,500 um2 | 267,405 um2, listed | sign-off goals |
 | Slice utilization at the floorplan | 66% | 60.5%, listed | floorplan check |
 | Channels between slices | at most 10 um | 9.9 um | floorplan check |
 | Router violations | 0 | slice 0, top 0 | flow route and ECO stages |
 | Slice cells (planned 39,000) | at most 117,000 synthesized | 18,194 synthesized, 25,561 placed | sign-off size |
-| Top cells (planned 28,000) | at most 84,000 synthesized | 46,309 synthesized, 71,281 placed | sign-off size |
-| All cells, eight slices and the top | planned 340,000 | 275,769 placed (191,506 logic cells), with 72 SRAMs | sign-off figures |
-| DRC deck | no marker | slice none; top 11,213 of M4.W.3, all on the memories' supply pins inside the slices, listed as a tool row | sign-off drc, memory marker check |
+| Top cells (planned 28,000) | at most 84,000 synthesized | 47,456 synthesized, 73,841 placed | sign-off size |
+| All cells, eight slices and the top | planned 340,000 | 278,329 placed (192,653 logic cells), with 72 SRAMs | sign-off figures |
+| DRC deck | no marker | slice none; top 11,098 of M4.W.3, all on the memories' supply pins inside the slices, listed as a tool row | sign-off drc, memory marker check |
 | Equivalence of the routed netlists with the RTL | proved | both levels | sign-off equiv, own equivalence |
 | Scan shift through every chain | no wrong bit | 8 slice chains, 9 top chains | scan shift |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20, top 26 of 30 and 18 of 20 | sign-off mutants |
 | RTL coverage, lines and branches | 90% | 100% at both levels | sign-off coverage |
-| `make signoff` from a clean checkout | under 6 h | 1 h 56 min (6,937 s) at 7a69536, 1 h 47 min (6,435 s) at ffd166c, 2 h 1 min (7,276 s) at f25c869 (v1.0) | run records r12, r14 |
+| `make signoff` from a clean checkout | under 6 h | 1 h 57 min (7,040 s) at d75b550 | run record r15 |
 
 Run records are in [runs/](runs/), with [runs/runs.csv](runs/runs.csv)
 for every run that decided something;
 [runs/r07_slice_routed.rst](runs/r07_slice_routed.rst) tells how the
 slice was brought to a clean route.
 
-## Release 1.0
+## Hand-off and release 1.0
 
-Release 1.0 is commit f25c869, tagged `v1.0`. The tag went on it once
-`make signoff` from a clean checkout of it had given the verdicts and
-figures of its README: all 29 steps passed in 2 h 1 min (7,276 s), with
-the same layouts byte for byte, verdicts and figures as the runs of
-7a69536 and ffd166c ([runs/r14_release.rst](runs/r14_release.rst)). The
-commits after the tag add that run's record and change no build input.
-
-**Release 1.0 is not signed off.** Its layouts, verdicts and figures are
-those of the State section and the table above.
-
-`make handoff` collects its views in `build/handoff`, as the integration
-notes, section 1, describe; the manifest of the release run is
-[runs/handoff_manifest_v1.0.txt](runs/handoff_manifest_v1.0.txt):
+`make handoff` collects the views of the build in `build/handoff`, as the
+integration notes, section 1, describe; the manifest of the `make
+signoff` run of commit d75b550 is
+[runs/handoff_manifest_d75b550.txt](runs/handoff_manifest_d75b550.txt):
 
 - `goshen_mtt.gds`, the assembled unit with its eight slices, in which the
   platform memories stand as empty cells to be merged at integration;
@@ -133,29 +128,29 @@ notes, section 1, describe; the manifest of the release run is
 - Liberty of both levels at SS, TT and FF, each corner written in a
   timing session of its own;
 - the routed netlists `goshen_mtt.v` and `mtt_slice.v`, and their SPEF;
-- the SDC of each level in the functional and the shift mode;
+- the SDC of each level in the functional and the shift mode, each naming
+  the register whose clock pin its port budgets count from, and sourcing
+  nothing;
 - `MANIFEST`, with the sha256 of every view and the commit that built
   them.
 
-`make check-handoff` loads those views alone in a fresh timing session
-and reproduces the top's slack of the flow's final report within 2 ps.
+`make check-handoff` loads those views alone in a fresh timing session in
+the usual order and reproduces the top's slack of the flow's final report
+within 2 ps (setup +34.07 ps at SS and hold +12.53 ps at FF against +34.1
+and +12.5 in the run of d75b550).
 
-The following items are open in the release, each with its figure and
-cause (the rows of [signoff/pending](signoff/pending)):
+**This build is not signed off.** Its open items are those of the State
+section, with the figures of the table above.
 
-- slice utilization at the floorplan, 60.5% against 66%: the plan's four
-  full-height memory columns leave the channels beside them short of
-  vertical tracks at 66% (run records r06 and r09);
-- die area against its goal, 26,019 um2 against 23,750 for the slice and
-  267,405 um2 against 246,500 for the top: both outlines follow from the
-  slice's utilization;
-- drc rule M4.W.3 at the top, 11,213 markers, a 'tool:' row: the deck
-  reads the memories inside the slices as empty cells, so the via pads on
-  their M4 supply pins stand alone; the slice's own run passes the deck,
-  and `make check-memory-markers` finds every marker on such a pin.
-
-The top's levels check is open only on the slice's open verdict. The known
-weaknesses of the release are in the integration notes, section 6.
+Release 1.0 is commit f25c869, tagged `v1.0`, whose `make signoff` from a
+clean checkout passed all 29 steps in 2 h 1 min with the figures of run
+record r14 ([runs/r14_release.rst](runs/r14_release.rst), manifest
+[runs/handoff_manifest_v1.0.txt](runs/handoff_manifest_v1.0.txt)). It was
+not signed off either. Its `UPD_DONE` could count an update while an older
+burst of the slice waited at a stalled port, a core reset could hang its
+APB port, and its hand-off SDC counted the port budgets from the ideal
+clock edge in a plain timing session; the build of d75b550 repairs these
+(run record r15). No later tag has been set.
 
 ## Building and testing
 
@@ -181,8 +176,10 @@ since the router's results depend on the thread count. Stages are redone
 when the content of their inputs changes. `make handoff` collects the
 hand-off views in `build/handoff`. `make check-handoff` times the top
 afresh from those views alone, against the final stage's report within
-2 ps, and matches the slice's LEF pins to its routed DEF and GDS; `make
-check-handoff-fails` shows it failing on a moved slack and a moved pin.
+2 ps, checks that every hand-off SDC sources nothing, and matches the
+slice's LEF pins to its routed DEF and GDS; `make check-handoff-fails`
+shows it failing on a moved slack, a moved pin and the sign-off
+constraints read alone in their place.
 
 `make signoff` rebuilds every level, runs the sign-off command on each in
 full with `--record`, the slice first and then the top on 12 cores in the
