@@ -626,12 +626,12 @@ the slice registers. The following table gives the clock budget.
 ======================== ========== =============================
 Item                     Limit      Design
 ======================== ========== =============================
-Insertion delay          646 ps     taps about 222 ps at SS, and
+Insertion delay          646 ps     taps about 233 ps at SS, and
                                     about 280 ps inside a slice
 Skew, flat               120 ps     the local trees balanced to the
                                     slices' mean
 Skew within a slice      60 ps      the slice tree bounded to 30 ps
-Tap arrivals, SS and FF  15 ps      equal branches, 1 ps measured
+Tap arrivals, SS and FF  15 ps      equal branches, 2.6 ps measured
 ======================== ========== =============================
 
 The port budgets count from the mean clock arrival at the port registers,
@@ -678,8 +678,8 @@ arrival.
 Every slice port group splits the 900 ps cycle, less the 27 ps setup
 uncertainty, between the top and the slice. Both sides count from the
 mean clock arrival of the slice registers, midway between early and late
-(455.6 ps at SS and 292.9 ps at FF in the routed layout), to which the
-top's own registers are balanced. The top's share is the delay outside the
+(458.7 ps at SS and 295.2 ps at FF in the routed layout of commit
+d75b550), to which the top's own registers are balanced. The top's share is the delay outside the
 slice pin that the slice's sign-off applies as input or output delay, and
 the slice keeps the rest.
 
@@ -705,14 +705,14 @@ register above the mean, clock to output and the wire to its pin) and
 register and setup).
 
 At FF each budget's least delay is 0 ps: the top's registers are
-balanced to the mean at FF as well (308.6 ps against the slices' 315.1 ps,
+balanced to the mean at FF as well (304.7 ps against the slices' 317.4 ps,
 late arrivals), so a path is only as short as a clock to output and a
 wire. The scan ports keep 200 ps for the top's side of scan_out and 3 ns
 at each chain end in the shift mode.
 
 The following table gives each group's measured worst top side on the
 routed layout, over the eight copies, against its share (flat timing of
-the ``make signoff`` build of commit 7a69536, make slice-positions; top
+the build of commit d75b550, make slice-positions; top
 side = 873 ps less the slack and the slice side). The shares are those of
 signoff/mtt_slice.toml.
 
@@ -721,18 +721,18 @@ Group          Way   Top end      Longest lane  Top     Top share  Slice       S
                                                 side,              share       worst copy
                                                 worst
 ============== ===== ============ ============= ======= ========== =========== ===========
-requests       in    landing FIFO pin edge      594 ps  600 ps     273 ps      238 ps
-updates        in    update lane  215 um        306 ps  600 ps     273 ps      228 ps
-bursts         in    credit flop  493 um        463 ps  600 ps     273 ps      213 ps
-rst_n          in    reset sync   not planned   362 ps  600 ps     273 ps      177 ps
-requests       out   credit count 493 um        627 ps  650 ps     223 ps      201 ps
-updates        out   update lane  215 um        190 ps  650 ps     223 ps      191 ps
-bursts         out   landing FIFO 493 um        615 ps  650 ps     223 ps      215 ps
-events, ready  out   counters     not planned   542 ps  650 ps     223 ps      194 ps
+requests       in    landing FIFO pin edge      595 ps  600 ps     273 ps      240 ps
+updates        in    update lane  215 um        331 ps  600 ps     273 ps      231 ps
+bursts         in    credit flop  493 um        520 ps  600 ps     273 ps      213 ps
+rst_n          in    reset sync   not planned   327 ps  600 ps     273 ps      174 ps
+requests       out   credit count 493 um        526 ps  650 ps     223 ps      201 ps
+updates        out   update lane  215 um        186 ps  650 ps     223 ps      194 ps
+bursts         out   landing FIFO 493 um        608 ps  650 ps     223 ps      218 ps
+events, ready  out   counters     not planned   545 ps  650 ps     223 ps      197 ps
 ============== ===== ============ ============= ======= ========== =========== ===========
 
-At FF the least hold slack at any slice pin of any copy is +31.7 ps, on
-the burst data of u_slice3, whose lane to the east end is the shortest.
+At FF the least hold slack at any slice pin of any copy is +34.5 ps, on
+the update data into u_slice0 from its lane at the spine centre.
 
 14 Power
 ========
