@@ -48,7 +48,9 @@ APB             APB3 with ``pready`` and ``pslverr``. Counting the first
                 ``pclk`` edge at which ``psel`` is sampled high as edge 1,
                 ID, STATUS and SCRATCH, and every access answered with
                 ``PSLVERR`` at once, end at edge 4; a core register access
-                ends at edge 8 at the rated clocks
+                ends at edge 8 at the rated clocks. An access that starts
+                as the APB reset ends takes longer, as the Goshen-MTT
+                Specification, section 10.2, gives
 =============== ============================================================
 
 3 Meeting Points
@@ -130,10 +132,11 @@ A ``presetn`` pulse of any length is an APB reset. From the first ``pclk``
 edge after ``presetn`` falls until it rises, ``pready``, ``pslverr`` and
 ``prdata`` are low and SCRATCH is cleared. Traffic, tables and counters are
 not affected. A core register access that was waiting is dropped and never
-answered. A waiting CLEAR stands if ``presetn`` falls at or after the fifth ``pclk``
-edge of the transfer (the first edge with ``psel`` sampled high is the
-first), and is not carried out if it falls before the fourth. The
-Goshen-MTT Specification, section 10.2, gives the handshake's edges.
+answered. A waiting CLEAR stands if ``presetn`` falls at or after the fifth
+``pclk`` edge of the transfer (the first edge with ``psel`` sampled high is
+the first), and is not carried out if it falls before the fourth. The
+Goshen-MTT Specification, section 10.2, gives the handshake's edges, and
+those of an access that starts as an APB reset ends.
 
 5 Registers
 ===========

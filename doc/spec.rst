@@ -522,6 +522,15 @@ edge 5, and is not carried out if it asserts before edge 4. Between the two
 either can happen. In every case the access is dropped, so software that
 resets the APB side during a CLEAR reads the counters again.
 
+The APB side's reset ends at the second ``pclk`` edge after ``presetn``
+rises, so its input registers first take ``psel`` and ``penable`` at the
+third edge after the rise. An access whose edge 1 is the first edge after
+the rise is therefore seen one edge late, and each of its edges is one later
+than given here and in the Goshen-MTT Port Behaviour, section 2. It ends at
+edge 5, or at edge 9 for a core register, and its request to the core rises
+at edge 5. A synchroniser stage that resolves late can add one more edge,
+also to an access whose edge 1 is the second edge after the rise.
+
 11 Latency
 ==========
 
